@@ -1,0 +1,205 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  --  review findings and their cover
+.. ---------------------------------------------------------------------------
+
+=============================
+Katowice-CAL design review
+=============================
+
+1 Findings
+==========
+
+The architecture was reviewed against the requirements before any design
+work, by working concrete cases through it and recomputing its budgets.
+Each finding below gives the failing case, its severity, the fix that the
+specification now carries, and the bench run or flow report that covers
+it. Bench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 26 8 24 16
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - The cubic regressor overflows the bank word and the update sum
+     - r^3 taken unscaled gives batch sums of (r^3)^2 near 2^63.8 and
+       p terms near 2^49
+     - serious
+     - Every regressor is scaled to a signed 18-bit value at the
+       reference's full scale. Bank words keep 25 bits and the update
+       sum 11 bits of headroom (plan 4.4, 4.5). The model asserts.
+     - model assertions, ``fullscale``
+   * - 2
+     - One normalization exponent for all parameters leaves the weights
+       and the offset unlearned
+     - The skew-derivative energy sets the shift, so w_1 moves by 2^-27
+       of its error per batch
+     - serious
+     - Each parameter is normalized by the leading one of its own energy
+       R(i,i) plus the step shift (plan 4.5). Time constants are given in
+       plan 6.
+     - model long run, ``workload``
+   * - 3
+     - At five stages a reference does not finish in 64 cycles
+     - Window read, Horner chain and 52 read-modify-writes end at cycle 67
+       to 71, so every second reference is dropped
+     - serious
+     - The Farrow unit works on reference k+1 while the accumulation unit
+       finishes reference k, with a 64-cycle slot per reference (plan 4.2)
+     - model run at five stages with no drop, ``workload`` update interval
+   * - 4
+     - A commit mixes old and new parameters within one sample
+     - A sample 4 cycles before a commit takes g and c3 from the old set
+       and w_k from the new
+     - minor
+     - Every parameter is read in one pipeline stage, and the first sample
+       of a new set is specified (plan 3, 4.7)
+     - ``workload``, ``commit_edge``
+   * - 5
+     - Stopping does not wait for an update in progress
+     - Run cleared after a batch ends, a weight written and accepted, then
+       replaced by the commit
+     - serious
+     - Stopped means run clear and every unit idle. Clearing run discards
+       the pending step, and parameter writes are refused until stopped
+       (plan 4.6)
+     - ``adaptation``
+   * - 6
+     - The capture ring records no validity
+     - After rst_n a reference reads words written before the reset, or
+       random contents after power-up
+     - serious
+     - Valid is stored in bit 20, the pointer advances every cycle, a fill
+       count drops references until D + 8 samples are written, and gaps
+       drop the reference (plan 4.1, 4.2)
+     - ``references``, gate-level runs from random memory contents
+   * - 7
+     - Each reset clears crossing data that the other side samples
+     - presetn between request detection and capture turns a write into
+       one built from reset values
+     - serious
+     - Held address, data, direction and read data have no reset. Only the
+       request and acknowledge levels reset, and the pclk copy of the
+       acknowledge resets to busy
+     - ``reset_sample``, ``reset_apb``
+   * - 8
+     - The pclk view of rst_n lags the sample side's release
+     - A 2 ns rst_n pulse makes the bridge answer a write with an error
+       while the sample side still performs it
+     - serious
+     - rst_n is seen in the pclk domain through its own asynchronously
+       asserted synchronizer, and the sample side takes no request until
+       it has seen the request low after its reset
+     - ``reset_sample``
+   * - 9
+     - The asynchronous reset moves the east outputs in mid-cycle
+     - rst_n falling 8 ns into a cycle changes out_i_valid about 10 ns
+       into it, past the output budget
+     - serious
+     - The east output registers have no asynchronous reset and clear at a
+       clock edge from the synchronized reset
+     - ``reset_sample``, netlist structure of the output flops
+   * - 10
+     - Gated and free-running branches are not balanced
+     - The gate alone takes 0.41 to 0.60 ns at the aged slow corner, and
+       skew reaches 0.65 to 0.9 ns
+     - serious
+     - Every register group and macro clock pin sits behind one gate at
+       the same tree level, including a free-running group behind a gate
+       held enabled (plan 5.2)
+     - own clock report after the tree and after routing
+   * - 11
+     - One centre driver breaks the clock transition limit
+     - A spine load of 0.38 to 0.52 pF on one clkbuf_16 gives 0.58 to
+       0.79 ns of transition
+     - serious
+     - Two half-spine drivers, inverter pairs allowed, one cluster level
+       per tap, insertion measured from the clk port
+     - own clock report after the tree and after routing
+   * - 12
+     - The two macro heights put shared rows on different track offsets
+     - 416.54 um and 397.5 um macros on one bottom line have tops 19.04 um
+       apart, off the 6.9 um pattern
+     - minor
+     - Each macro is snapped on its own, with tap rows beside the shorter
+       ones
+     - floorplan check, global route overflow
+   * - 13
+     - The size was steered by the synthesized count
+     - Tree, port and repair buffers add 5 to 10% after synthesis
+     - minor
+     - Cells are counted at synthesis and as placed, and CAL_STAGES is set
+       from the placed count
+     - cell counts in the run records
+
+2 Second review
+===============
+
+A second reading of the plan raised the cases below. Each was checked
+against the specification as it now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 26 8 24 16
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 14
+     - Quiet input makes the cubic term and the skew take large steps
+     - R(i,i) = 4 and noise of 16 give c3 a step of 0.25 per batch, about
+       256 output LSB when a strong signal returns
+     - serious
+     - A parameter whose energy R(i,i) is below 2^energy_floor is left
+       unchanged for that batch (plan 4.5)
+     - ``quiet_strong``, model long run
+   * - 15
+     - The asynchronously asserted rst_n flag reaches the bridge state
+       directly
+     - The flag changes inside the setup window, the state flop takes it
+       and the request flop misses it, and APB hangs
+     - serious
+     - The flag passes two more pclk flops before any bridge logic uses it
+     - ``reset_sample``, crossing check
+   * - 16
+     - Gating the output registers by the channel enable leaves
+       out_valid stuck high
+     - Enable cleared while streaming, so the last sample repeats, and
+       reset closes the gate before the synchronous clear
+     - serious
+     - The pipeline clock runs during reset and for 12 cycles after
+       enable falls, with valid forced low (plan 5.2)
+     - ``disable_enable``, ``reset_sample``
+   * - 17
+     - After re-enable, references are matched with samples from before the
+       pause
+     - The ring stops during a pause, and the fill count restarts only at
+       rst_n, so stale windows are accepted
+     - serious
+     - The fill count restarts whenever the channel is enabled (plan 4.2)
+     - ``disable_enable``
+   * - 18
+     - Adaptation reports stopped, and can restart, while a reference is
+       still in progress
+     - Run cleared and set again within 15 cycles mixes two batches in one
+       bank
+     - serious
+     - Stopped needs every unit idle, and a restart waits until then and
+       begins a new batch (plan 4.6)
+     - ``adaptation``
+   * - 19
+     - A commit can change the skew in the middle of a Farrow calculation
+     - The skew crosses an integer while the taps are already selected,
+       an error of about one sample
+     - serious
+     - The Farrow unit copies the skew when it takes a reference, and the
+       commit rule for references is exact (plan 4.3, 4.7)
+     - ``commit_edge``

@@ -1,0 +1,496 @@
+.. ---------------------------------------------------------------------------
+.. plan.rst  --  Katowice-CAL specification
+.. ---------------------------------------------------------------------------
+
+=========================================
+Katowice-CAL background calibrator
+=========================================
+
+1 Design
+========
+
+Katowice-CAL calibrates the two channels (I and Q) of a pipelined ADC in
+the background of an automotive broadcast receiver. Each channel takes a
+20-bit raw stage code in every cycle of the 75 MHz sample clock ``clk``
+and delivers a 14-bit corrected sample exactly 10 cycles later. A 16-bit
+reference converter samples the same input once every 64 cycles. Each
+reference is compared with the raw codes around its instant, which a cubic
+Farrow filter interpolates to that instant, and the products of the
+regressors are accumulated into normal equations held in SRAM. After 64
+accepted references the update engine takes one normalized gradient step
+on the stage weights, the back-end gain, the offset, the cubic coefficient
+and the timing skew, and commits all of them in one cycle. Configuration
+and status use a 32-bit APB slave on its own 40 MHz clock ``pclk``.
+
+The block is one flat level, ``katowice_cal``, on sky130hd, with six SRAM
+macros. The two channels are instances (``u_chan_i``, ``u_chan_q``) of one
+module. The number of calibrated stages per channel is the parameter
+``CAL_STAGES`` (S below), 3 to 5, with 4 as the default.
+
+The table below lists the main figures.
+
+=====================================  ==================================
+Item                                   Value
+=====================================  ==================================
+Sample clock ``clk``                   13.333 ns (75 MHz)
+APB clock ``pclk``                     25.0 ns (40 MHz), asynchronous
+Corrected samples                      1 per cycle per channel
+Latency, raw code to corrected output  10 cycles, both channels
+Weight update interval                 4,096 cycles (64 references)
+Regressors per channel (N)             S + 4 (8 at S = 4)
+Accumulated words per reference        N(N+1)/2 + N (44 at N = 8)
+Macros per channel                     one 512x32, two 256x32
+=====================================  ==================================
+
+2 Data formats
+==============
+
+2.1 Raw code
+------------
+
+The raw code holds eight 1.5-bit stage decisions and a 4-bit flash code.
+Stage k (k = 1 to 8) occupies bits [21-2k:20-2k] and the flash occupies
+bits [3:0]. The decision d_k is +1 when the upper bit of its field is 1,
+0 for the field value 01 and -1 for 00. The flash value is f = flash - 8.
+
+The following quantities are formed from one raw code. All are integers.
+
+==========  ===========================================  ==================
+Symbol      Definition                                   Range
+==========  ===========================================  ==================
+X           sum over k = 1..8 of d_k 2^(12-k), plus f    -4,088 to 4,087
+B           sum over k = S+1..8 of d_k 2^(12-k), plus f  -248 to 247 (S=4)
+r           X - d_1 2^11 (first-stage residue)           -2,048 to 2,047
+==========  ===========================================  ==================
+
+2.2 Parameters
+--------------
+
+The corrected sample is formed in an internal format with 8 fractional
+bits of the output LSB. The output LSB is half the nominal raw LSB, so an
+ideal converter gives y = 2X. The table below gives every parameter and
+its reset value.
+
+=========  ======  =================  ==========================  ================
+Parameter  Width   Format             Meaning                     Reset value
+=========  ======  =================  ==========================  ================
+w_k        24      signed, Q.8        weight of stage k           2^(21-k)
+g          20      signed, Q.16       back-end gain               2^17 (2.0)
+c0         20      signed, Q.8        offset                      0
+c3         20      signed             cubic coefficient           0
+tau        18      signed, Q.15       skew in samples             0
+=========  ======  =================  ==========================  ================
+
+The skew is held within -2.0 and +2.0 samples, that is -2^16 to 2^16 - 1.
+
+2.3 Corrected sample
+--------------------
+
+Every product below is exact and every shift ``>>>`` is arithmetic, so it
+rounds toward minus infinity.
+
+::
+
+   lin  = c0 + sum over k = 1..S of (d_k = +1 ? w_k : d_k = -1 ? -w_k : 0)
+   gb   = (g * B) >>> 8
+   r2   = r * r
+   c3r  = (c3 * r) >>> 11
+   cub  = (c3r * r2) >>> 23
+   y    = saturate((lin + gb + cub + 128) >>> 8, -8192, 8191)
+
+The cubic term is close to c3 r^3 2^-34 in the internal format, so c3 =
+2^19 gives 1,024 output LSB at full residue. When the raw code's valid is
+low, ``out_*_valid`` is low and ``out_*_data`` is zero.
+
+3 Correction pipeline
+=====================
+
+The raw code captured by the input register at rising edge n is driven on
+``out_*_data`` from rising edge n + 10. The pipeline reads every parameter
+in one stage, the cycle after the input register captures the sample, so
+each corrected sample uses exactly one parameter set. The stages are given
+in the table below.
+
+=====  ==============================================================
+Stage  Work
+=====  ==============================================================
+0      input register (west edge)
+1      decode into d_k, B, r, X
+2      parameter read, w_k selection, g B and r^2 (first half)
+3      g B, r^2 and c3 r (second half), linear sum
+4      cubic product (first half)
+5      cubic product (second half)
+6      final sum
+7      rounding and saturation
+8, 9   delay registers
+10     output register (east edge)
+=====  ==============================================================
+
+4 Calibration
+=============
+
+4.1 Capture ring
+----------------
+
+Port 0 of the 512x32 capture macro writes one word in every cycle in
+which the channel is enabled, at a write pointer that advances in every
+such cycle. The word holds the raw code in bits 19 to 0 and its valid in
+bit 20. A gap in valid therefore never shifts a window against its
+reference.
+
+A reference captured at the same edge as the raw code of sample index n
+selects the window of the 8 samples n - D to n - D + 7, where D is the
+programmed reference delay (8 to 480). Each window is read through port 1
+within a few cycles and is never overwritten before it is read.
+
+4.2 Reference acceptance
+------------------------
+
+A reference is taken only while adaptation is active (section 4.6) and
+the channel is enabled. Otherwise it is ignored and not counted. A taken
+reference is checked in the order below, and the first rule that applies
+drops it and increments that cause's counter.
+
+=====  ======================================================================
+Cause  Rule
+=====  ======================================================================
+FILL   fewer than D + 8 samples have been written since the last rst_n or the
+       last time the channel was enabled
+BUSY   a reference was taken less than 64 cycles earlier (the Farrow unit
+       holds each taken reference for a 64-cycle slot)
+GAP    any of the 8 window words has valid low
+=====  ======================================================================
+
+A reference that passes all three is accepted and joins the current batch.
+A GAP drop still uses its 64-cycle slot.
+
+4.3 Regressors
+--------------
+
+Every regressor is a signed 18-bit value. The window quantities are first
+scaled by a fixed power of two to the full scale of the reference code
+(2^15), as listed below.
+
+=====  ================  ===================================
+Index  Regressor         Window quantity q
+=====  ================  ===================================
+0..S-1 stage decision    d_(i+1) << 15
+S      back end          B << (S + 3)
+S+1    constant          none, the regressor is 2^15
+S+2    cubic             (r * r * r) >>> 18
+S+3    skew derivative   X << 2, differentiated
+=====  ================  ===================================
+
+The Farrow filter is a cubic Lagrange interpolator on 4 taps, evaluated in
+Horner form. The interpolation point is p = 3 + tau within the window,
+with integer part m = 3 + (tau >>> 15) (1 to 4) and fraction mu = tau[14:0].
+The taps are window samples m - 1 to m + 2, named x_(-1), x_0, x_1 and
+x_2, of the quantity q.
+
+::
+
+   A3   = -x_(-1) + 3 x_0 - 3 x_1 + x_2
+   A2   = 3 x_(-1) - 6 x_0 + 3 x_1
+   A1   = -2 x_(-1) - 3 x_0 + 6 x_1 - x_2
+
+   interpolated regressor (indices 0..S and S+2)
+   u    = ((A3 * mu) >>> 15) + A2
+   u    = ((u * mu) >>> 15) + A1
+   u    = (u * mu) >>> 15
+   phi  = x_0 + ((u * 21845) >>> 17)
+
+   skew derivative (index S+3, q = X << 2)
+   v    = ((3 A3 * mu) >>> 15) + 2 A2
+   v    = ((v * mu) >>> 15) + A1
+   phi  = (v * 21845) >>> 17
+
+The constant 21845 / 2^17 stands for 1/6 to within 1.5e-5. The regressors
+stay below 1.25 times 2^15 in magnitude (the interpolator's largest gain)
+and the derivative below 2.34 times 2^14, so 18 bits are never exceeded.
+The Farrow unit copies the skew when it takes a reference and holds the
+copy until the reference is finished (section 4.7).
+
+4.4 Accumulation
+----------------
+
+For the references of one batch the accumulation unit sums, in 64-bit
+two's complement words,
+
+::
+
+   R(i,j) = sum of phi_i * phi_j          for 0 <= i <= j < N
+   p(i)   = sum of phi_i * ref            for 0 <= i < N
+
+where ref is the reference code as a signed 16-bit value. R(i,j) is held
+at word i N - i (i - 1) / 2 + (j - i) and p(i) at word N (N + 1) / 2 + i of
+the bank. Bank 0 starts at word 0 and bank 1 at word 128 of the two
+256x32 macros, which hold the low (``u_acc_lo``) and high (``u_acc_hi``)
+32 bits of each word. The first accepted reference of a batch writes its
+products instead of adding them, so a bank needs no clearing pass. Each
+word is updated by read-modify-write through both ports.
+
+Every regressor is below 2^16 in magnitude, so a product is below 2^32
+and a batch sum below 2^38. The 64-bit word has 25 bits of headroom. The
+model asserts that no sum leaves 62 bits.
+
+4.5 Update
+----------
+
+After the 64th accepted reference the banks swap and the update engine
+reads the finished bank. Parameter i (in the order w_1..w_S, g, c0, c3,
+tau) has the register value P_i and the scale F_i below, which relates it
+to the regression coefficient theta_i = P_i 2^-F_i.
+
+=========  ====
+Parameter  F_i
+=========  ====
+w_k        21
+g          21
+c0         21
+c3         22
+tau        14
+=========  ====
+
+For each i the engine forms, with R(i,j) read as R(min, max),
+
+::
+
+   acc_i = ((p(i) >>> 16) << 8)
+           - sum over j = 0..N-2 of (((R(i,j) >>> 16) * P_j) >>> (F_j - 8))
+
+in a 48-bit accumulator with one-cycle feedback. The skew coefficient does
+not take part in the sum, because the window is already interpolated at
+the current skew. Every term is below 2^36 in magnitude, which leaves 11
+bits of headroom in 48.
+
+The step is normalized by the leading-one position lo_i of R(i,i) and
+the programmed step shift (``step_shift``, 4 to 15).
+
+::
+
+   if R(i,i) < 2^energy_floor    P_i is left unchanged
+   else                          P_i = clamp(P_i + (acc_i >>> (lo_i + step_shift - F_i - 8)))
+
+``energy_floor`` (26 to 63, default 30) keeps a parameter whose regressor
+was nearly silent in the batch from taking a large step on noise. With a
+floor of at least 26 and a step shift of at least 4, the shift is never
+negative. Clamping is to the parameter's own range, and the skew is
+clamped to -2^16 and 2^16 - 1, which sets the skew status flag.
+
+4.6 Run, stop and restart
+-------------------------
+
+Adaptation is active while the ``run`` bit is set. It becomes active when
+``run`` is set and the Farrow, accumulation and update units are all idle,
+and a new batch then starts with the first reference taken after that.
+Clearing ``run`` ends adaptation at once. References are no longer taken,
+a reference in progress finishes into a bank that the next batch
+overwrites, and a step not yet committed is discarded. The channel is
+stopped when ``run`` is clear and all three units are idle, which the
+``stopped`` status bit shows. Parameters and the configuration register
+are written from APB only while the channel is stopped.
+
+4.7 Commit
+----------
+
+The update engine commits all parameters at one clock edge. The new set
+is used by every corrected sample, and by every reference, captured at the
+input registers 1,000 cycles or more after the reference that completed
+the batch. Earlier ones use the old set. The engine finishes its
+computation within about 600 cycles in the worst case, so the fixed commit
+time leaves a margin and makes the commit cycle independent of traffic on
+the SRAM ports. Because references arrive every 64 cycles, a commit at
+1,000 cycles falls 40 cycles after one reference and 24 cycles before the
+next. The commit increments ``UPDATE_COUNT`` and loads ``UPDATE_TIME``
+with the ``TIME`` value of the commit.
+
+5 Clocks and resets
+===================
+
+5.1 Resets
+----------
+
+Both resets assert asynchronously and deassert through a two-flop reset
+synchronizer in their own domain. The table below gives what a reset of
+one domain alone does.
+
+==========  =========================================================================
+Reset       Effect
+==========  =========================================================================
+rst_n       Clears the sample domain: pipelines, counters, parameters to their reset
+            values, ``run`` clear, ``enable`` set, ``TIME`` zero. The ``adc_*`` and
+            ``ref_*`` inputs are ignored and ``out_*_valid`` is low. An APB access
+            pending or started during it completes with ``apb_pslverr`` high, a write
+            is discarded and a read returns zero.
+presetn     Clears the APB side of the bridge. ``apb_pready`` is low and no access is
+            taken. A request that the sample side had taken before completes there
+            and its write stands. The sample domain and the channels run on.
+==========  =========================================================================
+
+The east output registers have no asynchronous reset. They clear at a
+clock edge from the synchronized reset, so the outputs change only at
+clock edges.
+
+5.2 Clock gating
+----------------
+
+Every register group and every macro clock pin sits behind one clock gate
+at the same level of the tree. The free-running group (global registers,
+the bridge's sample side and the channel registers) sits behind a gate
+whose enable is held high, so that its insertion delay matches the gated
+groups. The gates of each channel are listed below.
+
+==============  ===================================================  =========================================
+Gate            Registers and macro pins                             Enable
+==============  ===================================================  =========================================
+``u_gate_pipe`` correction pipeline, port registers, capture port 0  enabled, flushing, or in reset
+``u_gate_farrow`` Farrow unit, capture port 1                        reference in progress, or in reset
+``u_gate_accum`` accumulation unit, both ports of both acc macros    accumulation or update reading, or in reset
+``u_gate_update`` update engine                                      update in progress, or in reset
+==============  ===================================================  =========================================
+
+When ``enable`` is cleared, the pipeline clock runs on for 12 cycles with
+valid forced low, so ``out_*_valid`` falls and the pipeline holds no stale
+sample before its gate closes. When ``enable`` is set again, the fill count
+restarts, so references are dropped as FILL until the ring holds D + 8 new
+samples. The test enable of every gate is ``scan_en``.
+
+5.3 Crossings
+-------------
+
+``clk`` and ``pclk`` are asynchronous, and the register file lives in the
+sample domain, so the calibration units see no crossing. The APB bridge
+holds the address, write data and direction in ``pclk`` registers and
+raises a request level. The sample side synchronizes it in two flops,
+performs the access at one ``clk`` edge, holds the read data and the
+error, and raises an acknowledge level, which the ``pclk`` side
+synchronizes before it ends the access with ``apb_pready`` and drops the
+request. The held registers are stable for at least two cycles of the
+receiving clock before the synchronized level that qualifies them.
+
+Only the request and acknowledge levels are reset. The held registers have
+no reset, so a reset on one side never changes a word that the other side
+is sampling. The ``pclk`` copy of the acknowledge resets to 1, so after
+``presetn`` no request starts until a low acknowledge has been
+synchronized. The ``pclk`` side sees ``rst_n`` through a reset synchronizer
+of its own, which asserts asynchronously so that no pulse is missed, and
+then through two more ``pclk`` flops, so that the asynchronous assertion
+never reaches the bridge state within its setup window. After its own
+reset the sample side takes no request until it has seen the request level
+low. Every crossing path and both asynchronous reset inputs carry a
+``set_max_delay`` of 13.333 ns.
+
+6 Calibration performance
+=========================
+
+The figures in this section come from the model's long run on a synthetic
+converter (``make model-long``). They are listed in the table below.
+
+.. table filled from the model run
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The core is a 3:2 rectangle sized at 46% utilization, counting standard
+cells after scan insertion, taps and macros. The six macros cover
+2 x (683.1 x 416.54 + 2 x 479.78 x 397.5) um2, which is 1.332 mm2. The
+outline is fixed at RTL freeze from the measured cell area.
+
+7.2 Regions
+-----------
+
+The regions follow the data flow from west to east. Each macro row holds
+the capture macro and the two accumulator macros of one channel, the
+channel Q row in the south in orientation R0 and the channel I row in the
+north in orientation MX, so that the read side of every macro faces the
+centre band. The centre band carries both correction pipelines from west
+to east, the Farrow, accumulation and update logic, and the clock spine.
+The strips between each row and the core edge carry the macros' write
+side, the APB bridge under the APB pins (north) and the scan logic
+(south). Macros stand at least 60 um apart, and the gaps carry the write
+data and the address bits that the macros have on their write side. Each
+macro is snapped on its own so that its top edge lies about 0.8 um above a
+multiple of the 6.9 um routing pattern. Soft placement blockages cover the
+mouths of the gaps.
+
+7.3 Routing and power
+---------------------
+
+Signals route on met1 to met4. The power grid uses met1 rails along the
+rows, met4 vertical straps and met5 horizontal straps. Met5 carries only
+these straps, on at most 10% of its area, because the rest of met5 belongs
+to the chip. The macro supply pins are joined from met5. The static drop
+budget is 3% per rail at the workload's power, with each SRAM counted at
+3 mW.
+
+8 Clock tree and scan
+=====================
+
+8.1 Clock tree
+--------------
+
+``clk`` enters at the southwest corner. A trunk of double-width,
+double-spacing wire on met4 (vertical) and met3 (horizontal) runs from the
+pin to the centre of the core. There it feeds two half-spine drivers, west
+and east, along the centre band, and these feed branches north and south
+through the macro gaps into the strips. The trunk is placed by script,
+and one cluster level is built below each trunk tap.
+
+Insertion delay is measured from the ``clk`` port to every register and
+macro clock pin. The budget at the slow corner with the aging derate is
+given below.
+
+=============================  ========
+Part                           Budget
+=============================  ========
+port to centre                 1.1 ns
+half spine and branch          1.1 ns
+clock gate and leaf cluster    1.1 ns
+total, against 3.5 ns          3.3 ns
+gate mismatch                  0.15 ns
+cluster spread                 0.30 ns
+skew, against 0.6 ns           0.45 ns
+=============================  ========
+
+``pclk`` has its own small tree near the north edge.
+
+8.2 Scan
+--------
+
+Every flop is a scan flop, stitched by placement into eight chains on
+``clk`` (``scan_in[7:0]``) and one on ``pclk`` (``scan_in[8]``), so no
+chain crosses a clock domain. ``scan_en`` drives the test enable of every
+clock gate, and ``test_mode`` bypasses both reset synchronizers. No chain
+ends on the first stage of a synchronizer.
+
+9 Timing budgets
+================
+
+The slow corner is timed with a late derate of 1.113 on cell delays (5%
+OCV times the 6% aging derate), 5% early and late on nets, 10% more on the
+typical-only SRAM views, a setup uncertainty of 0.4 ns and a hold
+uncertainty of 0.05 ns. One grade set-up script applies these settings in
+the flow, in the constraints and in the hand-off.
+
+The paths below are designed for at placement.
+
+=====================================  ===================================================
+Path                                   Budget
+=====================================  ===================================================
+SRAM ``dout`` to its flop              half a cycle, 6.667 ns, against about 0.65 ns of
+                                       derated macro delay, so over 5 ns of slack
+48-bit update accumulate               prefix adder with only the clear multiplexer in the
+                                       loop, at most 70% of the period
+64-bit read-modify-write               prefix adder, one cycle from the registered read data
+multipliers                            Booth recoding and a carry-save tree, split into two
+                                       stages where one cycle does not close
+APB to the sample domain               held data stable for two receiving cycles before the
+                                       synchronized level
+west inputs                            5.3 ns of input delay leaves 7.6 ns to the input
+                                       register less uncertainty
+east outputs                           6.0 ns of output delay leaves 6.9 ns from the output
+                                       register less uncertainty
+=====================================  ===================================================
