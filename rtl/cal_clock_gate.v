@@ -1,0 +1,19 @@
+// ---------------------------------------------------------------------------
+// cal_clock_gate.v  --  latch-based clock gate from the PDK
+// ---------------------------------------------------------------------------
+
+module cal_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
