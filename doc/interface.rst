@@ -128,8 +128,12 @@ Offset  Name           Access    Reset         Fields
 ======  =============  ========  ============  ===============================================
 
 "RW, stop" registers accept a write only while the channel is stopped.
-A write of a 24-, 20- or 18-bit register takes the low bits of the write
-data, and a read returns the value sign-extended to 32 bits.
+A write of a 24- or 20-bit register takes the low bits of the write data,
+and a read returns the value sign-extended to 32 bits. A write of SKEW takes
+the low 18 bits as a signed value, which must lie within -2^16 and
+2^16 - 1.
+Reserved bits of CTRL, CONFIG and CAPS read as zero, and writes to them
+are ignored.
 
 5 Requests that meet
 ====================
@@ -149,9 +153,17 @@ APB read during a commit                 The read returns either the whole old o
                                          of that register, as the register stands at the clk edge of
                                          the access. Two registers read one after the other can come
                                          from different sets.
-rst_n during an access                   The access completes with pslverr, a write is discarded, a
-                                         read returns zero. The next access after rst_n ends is
-                                         performed normally.
+rst_n during an access                   If the sample side had performed the access before rst_n
+                                         asserted, it completes normally and a read returns the value
+                                         from before the reset. Otherwise it completes with pslverr, a
+                                         write is discarded and a read returns zero. Either way every
+                                         register holds its reset value afterwards, because the reset
+                                         clears it. An access that starts while rst_n is low, or
+                                         within the first pclk cycle of one in progress, always errs.
+First access after rst_n ends            The APB side sees the sample domain's reset through four pclk
+                                         flops, so an access whose access phase begins within four
+                                         pclk edges of rst_n rising is refused with pslverr and has no
+                                         effect. From the fifth edge on, accesses are performed.
 presetn during an access                 The access is abandoned on the APB side. If the sample side
                                          had already taken it, a write stands. The first access after
                                          presetn ends is performed normally.
@@ -161,7 +173,8 @@ Reference and commit in one cycle        A reference captured 1,000 cycles or mo
                                          last reference uses the new skew, an earlier one the old.
 Run set again before the channel stops   Adaptation starts only once all units are idle, with a new
                                          batch. No reference of the old batch enters it.
-Disable and enable of a channel          The outputs flush to invalid. After enable the ring refills,
+Disable and enable of a channel          Samples captured before the disable are delivered, and the
+                                         outputs then flush to invalid. The batch in progress goes on. After enable the ring refills,
                                          and references are dropped as FILL until D + 8 samples are
                                          written.
 =======================================  ============================================================

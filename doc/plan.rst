@@ -162,7 +162,9 @@ GAP    any of the 8 window words has valid low
 =====  ======================================================================
 
 A reference that passes all three is accepted and joins the current batch.
-A GAP drop still uses its 64-cycle slot.
+Only a reference that passes FILL and BUSY starts a 64-cycle slot, and a
+GAP drop still uses its slot. Disabling a channel does not end its
+batch, and references are simply not taken while it is disabled.
 
 4.3 Regressors
 --------------
@@ -241,15 +243,15 @@ reads the finished bank. Parameter i (in the order w_1..w_S, g, c0, c3,
 tau) has the register value P_i and the scale F_i below, which relates it
 to the regression coefficient theta_i = P_i 2^-F_i.
 
-=========  ====
+=========  ======
 Parameter  F_i
-=========  ====
+=========  ======
 w_k        21
-g          21
+g          17 + S
 c0         21
 c3         22
 tau        14
-=========  ====
+=========  ======
 
 For each i the engine forms, with R(i,j) read as R(min, max),
 

@@ -45,6 +45,11 @@ module cal_update #(
     localparam [3:0]   LAST       = GAIN + 4'd3;
     localparam [5:0]   CROSS_BASE = CROSS[5:0];
 
+    // The gain's scale is 17 + CAL_STAGES, because its regressor is B
+    // shifted left by CAL_STAGES + 3.
+    localparam integer GAIN_SHIFT = CAL_STAGES + 9;
+    localparam [6:0]   GAIN_BASE  = GAIN_SHIFT + 16;
+
     // -----------------------------------------------------------------------
     // Parameters in step order
     // -----------------------------------------------------------------------
@@ -206,6 +211,7 @@ module cal_update #(
     wire             lead_zero;
     wire [6:0]       shift_base = (row_2 == LAST)  ? 7'd22
                                 : (row_2 == CUBIC) ? 7'd30
+                                : (row_2 == GAIN)  ? GAIN_BASE
                                 :                    7'd29;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [6:0]       shift_sum  = {1'b0, lead_position} + {3'b000, step_shift} - shift_base;
@@ -249,12 +255,14 @@ module cal_update #(
     reg              product_valid;
     reg              product_cross;
     reg              product_cubic;
+    reg              product_gain;
     reg              last_3;
     reg  [3:0]       row_3;
     reg  [47:0]      term;
     reg              term_carry;
     reg              term_clear;
     wire [47:0]      scaled = product_cubic ? {{15{product[46]}}, product[46:14]}
+                            : product_gain  ? {{(GAIN_SHIFT + 1){product[46]}}, product[46:GAIN_SHIFT]}
                                             : {{14{product[46]}}, product[46:13]};
 
     always @(posedge clk or negedge rst_sync_n) begin
@@ -275,6 +283,7 @@ module cal_update #(
     always @(posedge clk) begin
         product_cross <= cross_2;
         product_cubic <= ~cross_2 & (column_2 == CUBIC);
+        product_gain  <= ~cross_2 & (column_2 == GAIN);
         row_3         <= row_2;
         term          <= product_valid ? (product_cross ? scaled : ~scaled) : 48'd0;
     end

@@ -1,0 +1,59 @@
+# ---------------------------------------------------------------------------
+# katowice_cal.toml  --  sign-off configuration of the flat block
+# ---------------------------------------------------------------------------
+include = "signoff/katowice_cal.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/katowice_cal/1_synth.v"
+odb   = "build/katowice_cal/final.odb"
+gds   = "build/katowice_cal/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/katowice_cal_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/katowice_cal_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.req_level", "u_bridge.ack_level"]
+reason = "APB request and acknowledge levels of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.held_addr", "u_bridge.held_wdata", "u_bridge.held_write", "u_bridge.held_rdata", "u_bridge.held_error"]
+reason = "held stable from before the request or acknowledge level rises until after the other side has taken them"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement"
