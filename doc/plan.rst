@@ -163,7 +163,10 @@ GAP    any of the 8 window words has valid low
 
 A reference that passes all three is accepted and joins the current batch.
 Only a reference that passes FILL and BUSY starts a 64-cycle slot, and a
-GAP drop still uses its slot. Disabling a channel does not end its
+GAP drop still uses its slot. The fill count includes the sample captured
+with the reference. A reference counts only if the channel was enabled and
+adaptation active in the cycle before its capture edge, as for a sample's
+valid. Disabling a channel does not end its
 batch, and references are simply not taken while it is disabled.
 
 4.3 Regressors
