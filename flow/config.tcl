@@ -1,0 +1,116 @@
+# ---------------------------------------------------------------------------
+# config.tcl  --  flow settings for katowice_cal
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Design and folders
+# ---------------------------------------------------------------------------
+set design_top   katowice_cal
+set flow_dir     [file dirname [file normalize [info script]]]
+set project_dir  [file dirname $flow_dir]
+set build_dir    build/katowice_cal
+if {[info exists ::env(FLOW_BUILD)]} { set build_dir $::env(FLOW_BUILD) }
+set report_dir   $build_dir/reports
+set view_dir     $build_dir/views
+set cal_stages   4
+if {[info exists ::env(CAL_STAGES)]} { set cal_stages $::env(CAL_STAGES) }
+set thread_count 4
+
+# ---------------------------------------------------------------------------
+# Kit views
+# ---------------------------------------------------------------------------
+set kit_dir      $::env(PDK_ROOT)/sky130A/libs.ref
+set cell_dir     $kit_dir/sky130_fd_sc_hd
+set sram_dir     $kit_dir/sky130_sram_macros
+set tech_lef     $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef     $cell_dir/lef/sky130_fd_sc_hd.lef
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+
+# Corner names follow the kit's Liberty files. The SRAMs have a typical view
+# only, which is used at every corner under the grade's extra derate.
+set corner_slow    ss_100C_1v60
+set corner_typical tt_025C_1v80
+set corner_fast    ff_n40C_1v95
+set corner_role    [dict create $corner_slow slow $corner_typical typical $corner_fast fast]
+proc corner_lib {corner} { return $::cell_dir/lib/sky130_fd_sc_hd__$corner.lib }
+proc sram_lib {master} { return $::view_dir/$master.lib }
+proc sram_lef {master} { return $::view_dir/$master.lef }
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+# Probe, low-power and dual-output cells are kept out, and so are enable,
+# negative-edge and latch-based flops, whose scan twins would need care.
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfsbp_*
+    sky130_fd_sc_hd__dfbbp_* sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfrtn_*
+    sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__dl*
+    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__clkdlybuf4s*
+}
+set tie_cell     sky130_fd_sc_hd__conb_1
+set buffer_cell  sky130_fd_sc_hd__buf_2
+
+# ABC maps against the slow corner. Its target is the aged period less the
+# setup uncertainty and about 0.8 ns of flop overhead.
+set abc_target_ps [expr {round((13.333 - 0.4 - 0.8) / 1.113 * 1000)}]
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+set site_name        unithd
+set row_height       2.72
+set site_width       0.46
+set core_aspect      1.5
+set core_utilization 0.46
+set core_margin      12.0
+set strip_height     130.0
+set macro_gap        70.0
+set macro_gap_min    60.0
+set macro_halo       6.0
+set macro_track_period 6.9
+set macro_track_offset 0.8
+set utilization_tolerance 0.02
+set scan_prefix      sky130_fd_sc_hd__s
+set pin_layer_ew     met3
+set pin_layer_ns     met2
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+set tap_master   sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14.0
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+set power_net        vccd1
+set ground_net       vssd1
+set rail_width       0.48
+set met4_strap_width 1.6
+set met4_strap_pitch 60.0
+set met5_strap_width 3.2
+set met5_strap_pitch 80.0
+set met5_share_max   0.10
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set signal_layers     met1-met4
+set clock_layers      met3-met4
+set top_signal_layer  met4
+set place_density     0.60
+set port_buffer_cell  sky130_fd_sc_hd__buf_2
+set max_fanout        24
+set repair_margin     10
+set port_register_um  100.0
+
+# ---------------------------------------------------------------------------
+# Scan twins
+# ---------------------------------------------------------------------------
+# Every sky130hd flop has its scan twin under the same name with an 's' in
+# front (dfxtp_1 becomes sdfxtp_1). Clock gates and latches are not flops.
+proc scan_twin {master_name} {
+    if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} $master_name -> base]} { return "" }
+    return ${::scan_prefix}$base
+}
