@@ -2,7 +2,11 @@
 # Makefile  --  Katowice-CAL build entry points
 # ---------------------------------------------------------------------------
 
-.PHONY: FORCE
+.PHONY: FORCE all
+.DEFAULT_GOAL := all
+
+# Every result that the flow builds so far
+all: place
 
 # ---------------------------------------------------------------------------
 # Physical flow
@@ -111,3 +115,34 @@ check-floorplan:
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# ---------------------------------------------------------------------------
+# Verification and CI
+# ---------------------------------------------------------------------------
+# Targets:
+#   ci            every check that runs on a landing (scripts/ci.sh)
+#   cases         regenerate the bench's cases from the model
+#   unit          unit benches of the shared blocks
+#   bench         the top-level bench through signoff
+#   model-long    the model's convergence runs (minutes, outside CI)
+#   paths         worst setup slack by path class on FLOW_DB (default 7_dplace)
+
+.PHONY: ci cases unit bench model-long paths
+
+ci:
+	bash scripts/ci.sh
+
+cases:
+	python3 model/gen_cases.py
+
+unit:
+	bash tb/unit/run.sh
+
+bench:
+	signoff run signoff/katowice_cal.toml --only lock,design,bench --out build/signoff_bench
+
+model-long:
+	python3 model/long_run.py
+
+paths:
+	$(OPENROAD) scripts/path_classes.tcl

@@ -391,7 +391,41 @@ low. Every crossing path and both asynchronous reset inputs carry a
 The figures in this section come from the model's long run on a synthetic
 converter (``make model-long``). They are listed in the table below.
 
-.. table filled from the model run
+The converter has stage-weight, back-end gain, offset, cubic and skew
+errors (a skew of 0.3 samples), and the input is a sum of sines with
+noise. The run covers 1,500 batches at CAL_STAGES = 4, with a step shift
+of 5 and an energy floor of 30. The time constants are given below in
+batches of 4,096 cycles.
+
+=========  ======================  ==========================================
+Parameter  Time constant (batches)  Note
+=========  ======================  ==========================================
+tau        27
+c0         34
+w_1        47
+w_2        283
+w_3        1,215                   one slow coupled mode with w_4, g and c3
+w_4        1,042
+g          1,182
+c3         1,176
+=========  ======================  ==========================================
+
+The slow mode sets the settling time, about 1,200 batches or 65 ms. A step
+shift of 4 halves it, and a shift of 6 does not settle within the run.
+The output error falls from 25.8 LSB rms (45.2 dB SNDR) at the reset
+values to 4.88 LSB rms (59.6 dB) after the run, which is the loop's fixed
+point. The ideal parameters give 0.74 LSB rms. The gap is the Farrow
+filter's own interpolation error at the run's signal frequencies, which
+biases the fit. With no skew the loop reaches 0.75 LSB rms (75.9 dB).
+
+At CAL_STAGES = 5 no reference is dropped at the reference rate of one in
+64 cycles, and the update interval stays at 4,096 cycles. In a quiet
+period of 150 batches at about 1% of full scale, followed by full scale,
+c3 and tau do not move under the default floor, and c0 moves by 822 (3.2
+output LSB). With a floor of 26 the gain wanders by 7,870 (12%), so the
+default stays at 30. The skew adapts only while its regressor energy
+R(i,i) reaches 2^30, that is for a strong input with enough high-frequency
+content. This is a limit of the design.
 
 7 Floorplan
 ===========
@@ -499,3 +533,26 @@ west inputs                            5.3 ns of input delay leaves 7.6 ns to th
 east outputs                           6.0 ns of output delay leaves 6.9 ns from the output
                                        register less uncertainty
 =====================================  ===================================================
+
+10 Size
+=======
+
+The requirements plan about 37,000 cells as placed. The cell counts at the
+first synthesis with the delay-driven mapping, and as placed, are given
+below. None of the three stage counts comes near the plan, so CAL_STAGES
+stays at 4 and the planned size is corrected to about 57,600 cells as
+placed. The design is neither padded nor cut.
+
+==========  =================  ============
+CAL_STAGES  Synthesized cells  Placed cells
+==========  =================  ============
+3           54,881
+4           56,653             57,571
+5           58,250
+==========  =================  ============
+
+Each channel holds about 26,700 cells. The largest units are the
+correction pipeline and the update engine, each with its multipliers and
+prefix adders. Delay-driven mapping keeps the prefix adders' depth and
+raises the count by a quarter over area-driven mapping, which missed the
+period by 4.2 ns.

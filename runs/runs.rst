@@ -1,0 +1,49 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst  --  table of flow runs
+.. ---------------------------------------------------------------------------
+
+=============
+Flow runs
+=============
+
+Every run of the flow that decided something is listed below, with its
+record. Slack is at ss_100C_1v60 in the functional mode with the grade's
+derates, against ideal clocks before the clock tree. Cells exclude taps
+and macros. A dash marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+     - Record
+   * - 001
+     - 827bf49 (default ABC script)
+     - detailed placement
+     - -4.160
+     - -1559
+     - \-
+     - \-
+     - \-
+     - 46,846
+     - 46.49%
+     - 001_default_abc.rst
+   * - 002
+     - 827bf49
+     - detailed placement
+     - +0.199
+     - 0
+     - \-
+     - \-
+     - \-
+     - 57,571
+     - 46.20%
+     - 002_delay_abc.rst

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# ci.sh  --  checks run on every landing
+# ---------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=build/ci
+mkdir -p "$BUILD"
+passed=0
+failed=0
+
+# A step passes when its command exits 0. Its log stays in build/ci.
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "ci: $name"
+  if "$@" > "$BUILD/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "passed  $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    echo "failed  $name ($(( $(date +%s) - start )) s), log $BUILD/$name.log"
+    tail -n 20 "$BUILD/$name.log"
+  fi
+}
+
+# Sign-off verdict lines: PARTIAL is the best verdict of a partial run.
+signoff_partial() {
+  signoff run "$@" || return 1
+}
+
+# ---------------------------------------------------------------------------
+# Cases, unit benches and the top-level bench
+# ---------------------------------------------------------------------------
+cases_unchanged() {
+  rm -rf "$BUILD/cases"
+  python3 model/gen_cases.py --output "$BUILD/cases" || return 1
+  diff -r -q tests/cases "$BUILD/cases"
+}
+step cases cases_unchanged
+step model python3 model/cal_model.py
+step unit bash tb/unit/run.sh
+step signoff_function signoff_partial signoff/katowice_cal.toml --only lock,design,bench,mutants --out build/signoff_ci
+
+# ---------------------------------------------------------------------------
+# Flow through global placement
+# ---------------------------------------------------------------------------
+step flow make ci-flow FLOW_BUILD=build/katowice_cal
+step signoff_early signoff_partial signoff/katowice_cal.toml --early build/katowice_cal/6_gplace.odb --out build/signoff_early
+step floorplan make check-floorplan FLOORPLAN_DB=build/katowice_cal/6_gplace.odb
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
