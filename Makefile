@@ -16,6 +16,13 @@ all: place
 #                                                 before it that is out of date
 #   place             through detailed placement (7_dplace.odb)
 #   ci-flow           synthesis through global placement (6_gplace.odb)
+#   cts               clock tree and repair after it (9_cts.odb), from CTS_FROM
+#   grt               global route, antennas and repair (10_grt.odb)
+#   route             detailed route (11_drt.odb)
+#   final gds         final database, DEF, netlists and final.gds
+#   eco               ECO on the routed database (13_eco.odb, 13_eco.gds)
+#   clock-report      clk insertion delay, skew and transition on CLOCK_DB
+#   trunk-report      trunk wiring by layer and width on TRUNK_DB
 #   check-floorplan   floorplan targets on FLOORPLAN_DB (default 7_dplace.odb)
 #   flow-clean        remove the flow's build folder
 #
@@ -23,6 +30,7 @@ all: place
 # a stamp holding a hash of its scripts, settings and the checkpoint before
 # it, and the stamp is rewritten only when that hash changes.
 
+PDK_ROOT     ?= /opt/pdk
 FLOW_BUILD   ?= build/katowice_cal
 CAL_STAGES   ?= 4
 FLOW_THREADS ?= 4
@@ -30,14 +38,20 @@ ifndef FLOW_RTL
 FLOW_RTL     := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.v))
 endif
 FLOORPLAN_DB ?= $(FLOW_BUILD)/7_dplace.odb
+ROUTE_THREADS ?= 8
+CTS_FROM     ?= $(if $(wildcard $(FLOW_BUILD)/8_stitch.odb),8_stitch,7_dplace)
+CLOCK_DB     ?= $(FLOW_BUILD)/final.odb
+TRUNK_DB     ?= $(FLOW_BUILD)/final.odb
 
-export FLOW_BUILD CAL_STAGES FLOW_RTL
+export PDK_ROOT FLOW_BUILD CAL_STAGES FLOW_RTL CTS_FROM
 export QT_QPA_PLATFORM = offscreen
 
 FLOW_COMMON  = flow/config.tcl flow/session.tcl flow/grade.tcl flow/constraints/katowice_cal_func.sdc flow/constraints/katowice_cal_shift.sdc
 FLOW_STAMPS  = $(FLOW_BUILD)/stamps
 SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 OPENROAD     = openroad -no_init -exit -threads $(FLOW_THREADS)
+OPENROAD_PNR = openroad -no_init -exit -threads $(ROUTE_THREADS)
+FLOW_CLOCK   = flow/clock_trunk.tcl
 
 # Hash the prerequisites and the settings; replace the stamp only on change.
 define flow_stamp
@@ -110,6 +124,48 @@ $(FLOW_STAMPS)/7_dplace: flow/7_dplace.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_gplace
 $(FLOW_BUILD)/7_dplace.odb: $(FLOW_STAMPS)/7_dplace
 	$(call flow_run,7_dplace,$(OPENROAD) flow/7_dplace.tcl)
 
+cts:       $(FLOW_BUILD)/9_cts.odb
+grt:       $(FLOW_BUILD)/10_grt.odb
+route:     $(FLOW_BUILD)/11_drt.odb
+final:     $(FLOW_BUILD)/final.odb
+gds:       $(FLOW_BUILD)/final.gds
+eco:       $(FLOW_BUILD)/13_eco.odb
+.PHONY: cts grt route final gds eco clock-report trunk-report
+
+$(FLOW_STAMPS)/9_cts: flow/9_cts.tcl $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/$(CTS_FROM).odb FORCE
+	$(flow_stamp)
+$(FLOW_BUILD)/9_cts.odb: $(FLOW_STAMPS)/9_cts
+	$(call flow_run,9_cts,$(OPENROAD_PNR) flow/9_cts.tcl)
+
+$(FLOW_STAMPS)/10_grt: flow/10_grt.tcl $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/9_cts.odb FORCE
+	$(flow_stamp)
+$(FLOW_BUILD)/10_grt.odb: $(FLOW_STAMPS)/10_grt
+	$(call flow_run,10_grt,$(OPENROAD_PNR) flow/10_grt.tcl)
+
+$(FLOW_STAMPS)/11_drt: flow/11_drt.tcl $(FLOW_COMMON) $(FLOW_BUILD)/10_grt.odb FORCE
+	$(flow_stamp)
+$(FLOW_BUILD)/11_drt.odb: $(FLOW_STAMPS)/11_drt
+	$(call flow_run,11_drt,$(OPENROAD_PNR) flow/11_drt.tcl)
+
+# 12_final writes final.odb, final.def, final.v, final.pg.v and final.gds.
+$(FLOW_STAMPS)/12_final: flow/12_final.tcl $(FLOW_COMMON) $(FLOW_BUILD)/11_drt.odb FORCE
+	$(flow_stamp)
+$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/12_final
+	$(call flow_run,12_final,$(OPENROAD_PNR) flow/12_final.tcl)
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	@test -s $@ || { echo "flow: no $@, see $(FLOW_BUILD)/logs/12_final.log"; exit 1; }
+
+$(FLOW_STAMPS)/13_eco: flow/13_eco.tcl $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/final.odb FORCE
+	$(flow_stamp)
+$(FLOW_BUILD)/13_eco.odb: $(FLOW_STAMPS)/13_eco
+	$(call flow_run,13_eco,$(OPENROAD_PNR) flow/13_eco.tcl)
+
+clock-report:
+	CLOCK_DB=$(CLOCK_DB) openroad -no_init -exit -threads 1 scripts/clock_report.tcl
+
+trunk-report:
+	TRUNK_DB=$(TRUNK_DB) openroad -no_init -exit -threads 1 scripts/trunk_report.tcl
+
 check-floorplan:
 	FLOORPLAN_DB=$(FLOORPLAN_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -146,3 +202,29 @@ model-long:
 
 paths:
 	$(OPENROAD) scripts/path_classes.tcl
+
+# ---------------------------------------------------------------------------
+# Scan stitching and test checks
+# ---------------------------------------------------------------------------
+# Targets:
+#   stitch         scan chains stitched by placement (8_stitch.odb)
+#   scan-shift     shift simulation through every chain of SCAN_DB
+#   reset-xcheck   four-state output check after reset, on the RTL and on
+#                  XCHECK_DESIGN (a netlist or database; empty for RTL only)
+
+SCAN_DB       ?= $(FLOW_BUILD)/8_stitch.odb
+XCHECK_DESIGN ?= $(SCAN_DB)
+
+stitch: $(FLOW_BUILD)/8_stitch.odb
+.PHONY: stitch scan-shift reset-xcheck
+
+$(FLOW_STAMPS)/8_stitch: flow/8_stitch.tcl $(FLOW_COMMON) $(FLOW_BUILD)/7_dplace.odb FORCE
+	$(flow_stamp)
+$(FLOW_BUILD)/8_stitch.odb: $(FLOW_STAMPS)/8_stitch
+	$(call flow_run,8_stitch,$(OPENROAD) flow/8_stitch.tcl)
+
+scan-shift:
+	python3 scripts/scan_shift.py $(SCAN_DB)
+
+reset-xcheck:
+	bash scripts/reset_xcheck.sh $(XCHECK_DESIGN)

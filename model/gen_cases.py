@@ -37,9 +37,11 @@ OP_COUNT_START = 6
 OP_COUNT_STOP = 7
 OP_TIME = 8
 OP_END = 9
+OP_WATCH = 10
 
 CALL_RESET_SAMPLE = 1
 CALL_RESET_APB = 2
+CALL_FILL_EDGES = 3
 
 END_MARK = 0xFFFFFFFF
 
@@ -60,7 +62,11 @@ ID_BASE = 0x4B430100
 CONFIG_RESET = 0x001E5040
 STATUS_STOPPED = 0x01
 STATUS_SKEW_LIMIT = 0x02
+STATUS_FARROW_BUSY = 0x04
+STATUS_ACCUM_BUSY = 0x08
+STATUS_UPDATE_BUSY = 0x10
 STATUS_ACTIVE = 0x20
+STATUS_UNITS = STATUS_FARROW_BUSY | STATUS_ACCUM_BUSY | STATUS_UPDATE_BUSY
 
 RUNS = ("workload", "reset_sample", "reset_apb", "references", "adaptation", "apb_errors",
         "skew_limits", "fullscale", "quiet_strong", "disable_enable", "commit_edge")
@@ -95,8 +101,10 @@ NORMAL_TONES = ([(0.78, 0.0923, 0.3), (0.15, 0.0311, 1.1), (0.05, 0.0107, 2.0)],
 FULL_TONES = ([(0.90, 0.0923, 0.3), (0.098, 0.0131, 1.1)],
               [(0.88, 0.0871, 1.7), (0.118, 0.0173, 0.4)])
 
+# The quiet phase leaves the cubic regressor nonzero but with an energy
+# below 2^16, far under any floor.
 QUIET_UNTIL = 4300
-QUIET_SCALE = 0.0105
+QUIET_SCALE = 0.04
 
 STREAMS = {
     "normal": 16384,
@@ -347,6 +355,22 @@ class Simulation:
         self.event(OP_POLL, start, address(channel, name), word(value) & mask, mask, aux=budget)
         return start
 
+    def batch_end_status(self, channel, last, budget):
+        """STATUS from a batch's last reference until the update engine starts.
+
+        The engine reads the finished bank, so update busy must not show while
+        the accumulation unit still works on that reference. The channel must
+        take no reference for a while after the last one, because the next
+        one is accumulated while the engine works.
+        """
+        assert not any(last < r <= last + 2 * budget for r in self.refs[channel])
+        start = self.slot(last, budget)
+        addr = address(channel, "STATUS")
+        units = STATUS_ACCUM_BUSY | STATUS_UPDATE_BUSY
+        self.event(OP_POLL, start, addr, STATUS_ACCUM_BUSY, units, aux=budget)
+        self.event(OP_WATCH, start, addr, STATUS_UPDATE_BUSY, units, aux=budget)
+        return start
+
     def update_time(self, channel, figure=False):
         start = self.slot(None)
         record = self.event(OP_UPDATE_TIME, start, address(channel, "UPDATE_TIME"),
@@ -467,6 +491,9 @@ def run_reset_sample(sim):
     sim.read(0, "WEIGHT1")
     sim.read(1, "CUBIC")
     sim.call(CALL_RESET_SAMPLE, 5500, index=640)
+    fill = sim.call(CALL_FILL_EDGES, 1500)
+    assert not any(sim.invalid[channel][n] for channel in (0, 1)
+                   for n in range(fill, fill + 1500)), "reset_sample: gap in the fill test"
     sim.end()
 
 
@@ -536,7 +563,16 @@ def run_references(sim):
     sim.gap(1, q_first_word - 8, q_first_word - 7)
     sim.reference(1, q_first_word)
 
-    sim.advance(long_gap + 1)
+    # both channels: a one-word gap at each window position in turn
+    sweep_end = 0
+    for channel, start, ref_delay in ((0, long_gap + 100, delay), (1, q_first_word + 100, 8)):
+        for position in range(8):
+            n = start + 80 * position
+            sim.gap(channel, n - ref_delay + position, n - ref_delay + position + 1)
+            sim.reference(channel, n)
+            sweep_end = max(sweep_end, n)
+
+    sim.advance(sweep_end + 1)
     sim.read_counters(0)
     sim.read_counters(1)
 
@@ -561,12 +597,14 @@ def run_adaptation(sim):
     sim.write(0, "CONFIG", config_word(64, 5, 26), index=8)
     sim.write(0, "CTRL", 3)
     sim.write(1, "CTRL", 3)
-    sim.references(1, FIRST_REFERENCE + 29, 2 * 64 + 40)
+    q_last = sim.references(1, FIRST_REFERENCE + 29, 2 * 64)[-1]
 
     # stop between the end of a batch and its commit
     refs = sim.references(0, FIRST_REFERENCE, 64)
     last = refs[-1]
+    sim.batch_end_status(0, last, 150)
     sim.advance(last + 1)
+    assert sim.models[0].pending["last"] == last
     sim.write(0, "CTRL", 1, index=last + 150)
     sim.poll(0, "STATUS", STATUS_STOPPED, STATUS_STOPPED, 1200)
     sim.advance(last + 1100)
@@ -593,8 +631,19 @@ def run_adaptation(sim):
     sim.read(0, "STATUS", mask=STATUS_STOPPED)
 
     sim.references(0, clear + 480, 64 + 4)
-    sim.advance_until_pending(1)
-    sim.verify_commit(1)
+
+    # channel Q: stop while the update engine holds the second batch's step
+    sim.batch_end_status(1, q_last, 240)
+    switch = sim.advance_until_pending(1)
+    assert sim.models[1].pending["last"] == q_last
+    sim.read(1, "STATUS", mask=STATUS_UPDATE_BUSY | STATUS_ACTIVE | STATUS_STOPPED,
+             expect=STATUS_UPDATE_BUSY | STATUS_ACTIVE)
+    sim.write(1, "CTRL", 1)
+    sim.poll(1, "STATUS", STATUS_UNITS | STATUS_ACTIVE | STATUS_STOPPED, STATUS_STOPPED, 200)
+    sim.read(1, "UPDATE_COUNT", expect=sim.models[1].update_count, index=switch + 100)
+    sim.write(1, "WEIGHT2", 0x070000)
+    sim.read(1, "WEIGHT2")
+
     sim.advance_until_pending(0)
     sim.verify_commit(0)
     sim.read_counters(0)
@@ -770,6 +819,13 @@ def run_quiet_strong(sim):
             if batch == 0:
                 assert details[stages + 2]["floored"] and details[stages + 3]["floored"], \
                     "quiet batch is not held by the floor"
+                # A nonzero cubic energy with its leading one in bits 8..15, and a
+                # step that would move c3 if the floor did not hold it.
+                cubic = details[stages + 2]
+                scale = cm.parameter_scales(stages)[stages + 2]
+                shift = sim.models[channel].energy_floor + sim.models[channel].step_shift - scale - 8
+                assert 8 <= cubic["leading"] <= 15 and cubic["acc"] >> shift != 0, \
+                    "quiet batch: cubic energy outside bits 8..15 or no step to hold"
             else:
                 assert not details[stages + 2]["floored"] and not details[stages + 3]["floored"]
         for channel in (0, 1):

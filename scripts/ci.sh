@@ -37,7 +37,7 @@ signoff_partial() {
 cases_unchanged() {
   rm -rf "$BUILD/cases"
   python3 model/gen_cases.py --output "$BUILD/cases" || return 1
-  diff -r -q tests/cases "$BUILD/cases"
+  diff -r -q -x README.md tests/cases "$BUILD/cases"
 }
 step cases cases_unchanged
 step model python3 model/cal_model.py

@@ -37,6 +37,7 @@ module katowice_cal_tb;
   localparam [7:0] OP_COUNT_STOP  = 8'd7;
   localparam [7:0] OP_TIME        = 8'd8;
   localparam [7:0] OP_END         = 8'd9;
+  localparam [7:0] OP_WATCH       = 8'd10;
 
   localparam integer CHECK_NORMAL  = 0;
   localparam integer CHECK_LOOSE   = 1;
@@ -447,6 +448,8 @@ module katowice_cal_tb;
   integer first_output  [0:1];
   bit     counting = 1'b0;
   integer count_edges;
+  bit     first_armed   [0:1];
+  integer first_counted [0:1];
   integer count_valid [0:1];
   integer checked_samples [0:1];
 
@@ -522,6 +525,12 @@ module katowice_cal_tb;
 
     if (valid && first_output[ch] < 0)
       first_output[ch] = edge_count;
+    if (valid && first_armed[ch]) begin
+      first_armed[ch] = 0;
+      first_counted[ch] = capture_edge;
+      if (hist_valid[ch][(capture_edge - 1) % HISTORY] !== 1'b1)
+        fail($sformatf("channel %0d input invalid ahead of its first counted sample", ch));
+    end
     if (counting && valid)
       count_valid[ch] = count_valid[ch] + 1;
   endtask
@@ -579,6 +588,8 @@ module katowice_cal_tb;
       enable_pending[ch] = 0;
       first_capture[ch] = -1;
       first_output[ch] = -1;
+      first_armed[ch] = 0;
+      first_counted[ch] = -1;
       checked_samples[ch] = 0;
       count_valid[ch] = 0;
       for (slot = 0; slot < HISTORY; slot = slot + 1) begin
@@ -758,6 +769,14 @@ module katowice_cal_tb;
       enable_high[1] = high + 1;
   endtask
 
+  task automatic apb_write_noted(input [11:0] addr, input [31:0] data, input bit expect_error);
+    if (!expect_error)
+      note_enable_write(addr, data, sidx, sidx + SLOT);
+    apb_write(addr, data, expect_error);
+    if (!expect_error)
+      tighten_enable_window(addr, sidx);
+  endtask
+
   task automatic run_events();
     integer    k;
     reg [31:0] head;
@@ -769,7 +788,6 @@ module katowice_cal_tb;
     reg [31:0] data;
     reg [31:0] mask;
     integer    aux;
-    integer    start;
     reg [31:0] value;
     bit        error;
     integer    difference;
@@ -789,15 +807,9 @@ module katowice_cal_tb;
       mask = event_mem[5*k+3];
       aux = event_mem[5*k+4];
       wait (sidx >= index);
-      start = sidx;
       case (op)
-        OP_WRITE: begin
-          if (!expect_error)
-            note_enable_write(addr, data, start, start + SLOT);
-          apb_write(addr, data, expect_error);
-          if (!expect_error)
-            tighten_enable_window(addr, sidx);
-        end
+        OP_WRITE:
+          apb_write_noted(addr, data, expect_error);
         OP_READ:
           apb_check(addr, data, mask, expect_error);
         OP_POLL: begin
@@ -807,6 +819,19 @@ module katowice_cal_tb;
               break;
             if (sidx > index + aux) begin
               fail($sformatf("poll of %h for %h (mask %h) ends at %h", addr, data, mask, value));
+              break;
+            end
+          end
+        end
+        OP_WATCH: begin
+          forever begin
+            apb_read(addr, value, error);
+            if (!error && (value & mask) == data)
+              break;
+            if (!error && (value & mask) == mask)
+              fail($sformatf("read of %h gives %h, with every bit of %h set", addr, value, mask));
+            if (sidx > index + aux || finished) begin
+              fail($sformatf("watch of %h for %h (mask %h) ends at %h", addr, data, mask, value));
               break;
             end
           end
@@ -830,6 +855,8 @@ module katowice_cal_tb;
             reset_sample_sweep();
           else if (data == 2)
             reset_apb_sweep();
+          else if (data == 3)
+            fill_edges();
           else
             fail("unknown task in the event list");
         end
@@ -872,7 +899,7 @@ module katowice_cal_tb;
       endcase
       if (op == OP_CALL)
         $display("task %0d took %0d of %0d cycles", data, sidx - index, aux);
-      if (op == OP_POLL || op == OP_CALL) begin
+      if (op == OP_POLL || op == OP_WATCH || op == OP_CALL) begin
         if (sidx > index + aux)
           fail($sformatf("event %0d overran its budget (%0d cycles)", k, sidx - index));
       end else if (op != OP_COUNT_START && op != OP_COUNT_STOP) begin
@@ -1025,6 +1052,117 @@ module katowice_cal_tb;
     if (error || value > release_edge || value + 40 < release_edge)
       fail($sformatf("TIME %0d after reset, %0d edges since the release", value, release_edge));
     check_after_reset();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // FILL boundaries after rst_n and after an enable
+  // -------------------------------------------------------------------------
+  // The reference captured with the (D + 7)-th counted sample is dropped as
+  // FILL and the one with the (D + 8)-th is taken. first is the capture edge
+  // of the first counted sample.
+  task automatic place_fill_pair(input integer ch, input integer first, input integer ref_delay);
+    integer k;
+    integer capture;
+    integer n;
+    @(posedge clk);
+    #(1.0);
+    for (k = 0; k < 2; k = k + 1) begin
+      capture = first + ref_delay + 6 + k;
+      if (capture < edge_count + 2) begin
+        fail($sformatf("channel %0d FILL boundary at edge %0d already passed", ch, capture));
+        return;
+      end
+      n = sidx + capture - (edge_count + 1);
+      ref_bit[ch][n] = 1'b1;
+      ref_value[ch][n] = noise_word();
+    end
+  endtask
+
+  task automatic check_fill_counters(input integer expected);
+    integer ch;
+    reg [11:0] base;
+    for (ch = 0; ch < 2; ch = ch + 1) begin
+      base = ch == 0 ? 12'h100 : 12'h200;
+      apb_check(base + 12'h14, expected, 32'hFFFF_FFFF, 0);
+      apb_check(base + 12'h18, expected, 32'hFFFF_FFFF, 0);
+      apb_check(base + 12'h1C, 0, 32'hFFFF_FFFF, 0);
+      apb_check(base + 12'h20, 0, 32'hFFFF_FFFF, 0);
+    end
+  endtask
+
+  task automatic fill_edges();
+    integer    ch;
+    integer    ref_delay [0:1];
+    integer    release_edge;
+    integer    start_edge;
+    integer    access_edge;
+    reg [31:0] value;
+    bit        error;
+
+    ref_delay[0] = 64;
+    ref_delay[1] = 100;
+
+    // rst_n rises mid-cycle, so the two-flop synchronizer releases the
+    // sample domain exactly at the second edge after it
+    @(posedge clk);
+    #(0.3 * clk_period);
+    if (reset_parameters_from[0] > sidx + 1) begin
+      reset_parameters_from[0] = sidx + 1;
+      reset_parameters_from[1] = sidx + 1;
+    end
+    rst_n = 0;
+    @(posedge clk);
+    #(1.0);
+    first_armed[0] = 1;
+    first_armed[1] = 1;
+    repeat (2) @(posedge clk);
+    #(0.5 * clk_period);
+    rst_n = 1;
+    release_edge = edge_count + 2;
+
+    repeat (5) @(posedge pclk);
+    for (ch = 0; ch < 2; ch = ch + 1) begin
+      if (ch == 1)
+        apb_write(12'h208, (CONFIG_INIT & ~32'h1FF) | ref_delay[1], 0);
+      apb_write(ch == 0 ? 12'h100 : 12'h200, 32'h3, 0);
+      if (first_armed[ch] || first_counted[ch] != release_edge + 1)
+        fail($sformatf("channel %0d first sample after rst_n at edge %0d, release at %0d", ch,
+                       first_counted[ch], release_edge));
+      place_fill_pair(ch, release_edge + 1, ref_delay[ch]);
+    end
+
+    // TIME counts the edges after the release, as seen at the access edge
+    start_edge = edge_count;
+    apb_read(ADDR_TIME, value, error);
+    access_edge = release_edge + value + 1;
+    if (error || access_edge <= start_edge || access_edge > edge_count)
+      fail($sformatf("TIME %0d places the access at edge %0d, outside %0d..%0d", value,
+                     access_edge, start_edge + 1, edge_count));
+
+    wait (edge_count > release_edge + ref_delay[1] + 200);
+    check_fill_counters(1);
+
+    // enable again, with the first counted sample taken from the outputs
+    apb_write_noted(12'h100, 32'h2, 0);
+    apb_write_noted(12'h200, 32'h2, 0);
+    repeat (LATENCY + 16) @(posedge clk);
+    #(1.0);
+    first_armed[0] = 1;
+    first_armed[1] = 1;
+    apb_write_noted(12'h100, 32'h3, 0);
+    apb_write_noted(12'h200, 32'h3, 0);
+    for (ch = 0; ch < 2; ch = ch + 1) begin
+      start_edge = edge_count;
+      wait (!first_armed[ch] || edge_count > start_edge + 64);
+      if (first_armed[ch]) begin
+        fail($sformatf("channel %0d delivers no sample after the enable", ch));
+        first_armed[ch] = 0;
+      end else begin
+        place_fill_pair(ch, first_counted[ch], ref_delay[ch]);
+      end
+    end
+    wait (edge_count > first_counted[1] + ref_delay[1] + 200);
+    check_fill_counters(2);
   endtask
 
   // -------------------------------------------------------------------------

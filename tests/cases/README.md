@@ -36,3 +36,24 @@ window. The generator places no reference where the exact edge would
 matter, forces valid low around parameter writes, and keeps counter reads
 clear of references by 48 cycles. The testbench fails a run whose access
 overruns its window.
+
+A poll, a watch or a task has a budget in aux instead. A poll reads until
+the masked value matches data. A watch does the same and also fails on any
+read that shows every masked bit at once, which is how the busy flags of
+STATUS are checked around the end of a batch.
+
+## 3 Testbench tasks
+
+Some events call a task of the testbench, which drives the pins itself. The
+tasks are listed below.
+
+| Task | Work |
+|---|---|
+| 1 | `rst_n` pulses across the phases of an APB access and of the clock cycle |
+| 2 | `presetn` pulses across an APB write |
+| 3 | FILL boundary on both channels after `rst_n` and after an enable |
+
+Task 3 releases `rst_n` in mid-cycle, so the sample domain leaves reset at
+the second clock edge after it, and takes the first sample after an enable
+from the outputs. It places its own references at the (D + 7)-th and the
+(D + 8)-th counted sample, which are not listed in `RUN.refs.hex`.
