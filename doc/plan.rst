@@ -556,3 +556,67 @@ correction pipeline and the update engine, each with its multipliers and
 prefix adders. Delay-driven mapping keeps the prefix adders' depth and
 raises the count by a quarter over area-driven mapping, which missed the
 period by 4.2 ns.
+
+11 Verification
+===============
+
+11.1 Model and bench
+--------------------
+
+The bit-exact model (``model/cal_model.py``) implements sections 2 to 4
+and asserts the headroom of every regressor, bank word and update sum,
+also at full-scale input. ``model/gen_cases.py`` drives it from a
+synthetic converter and writes the bench's cases for CAL_STAGES 3, 4 and
+5. The self-checking bench (``tb/katowice_cal_tb.sv``) compares every
+corrected sample with its own implementation of section 2.3, under the
+parameter set that section 4.7 selects, and every committed parameter set
+with the model. Its runs are listed below.
+
+==================  ==================================================================
+Run                 Checks
+==================  ==================================================================
+``workload``        both channels valid every cycle, references every 64 cycles,
+                    three commits; the throughput, update interval and latency figures
+``reset_sample``    rst_n alone across an access at many phases, short pulses, the
+                    outputs changing only at clock edges, the first access after the
+                    release, the FILL boundary after reset and after enable
+``reset_apb``       presetn alone across an access, a write taken before it standing,
+                    the first access after it
+``references``      FILL, BUSY and GAP drops with their counters, gaps at every window
+                    position on both channels
+``adaptation``      stop during an update, a weight written and read back, writes
+                    refused while running, restart and a new batch
+``apb_errors``      unmapped, unaligned, read-only and out-of-range writes
+``skew_limits``     the skew at both limits and its status flag
+``fullscale``       full-scale input against the model
+``quiet_strong``    the energy floor through a quiet period
+``disable_enable``  flush on disable, refill and FILL drops after enable at D = 480
+``commit_edge``     references 999 and 1,000 cycles after a batch's last reference
+==================  ==================================================================
+
+11.2 Coverage and mutants
+-------------------------
+
+The eleven runs cover 99.7% of the RTL's lines and 98.1% of its branches.
+Of the mutants that sign-off draws, 29 of 30 over all modules and 19 of 20
+in control logic are caught. The two survivors change no port value, for
+the reasons below.
+
+========  ========================================  ============================================
+Mutant    Change                                    Why no port shows it
+========  ========================================  ============================================
+14        ``u_bridge.u_sample_reset_hold.           The first stage feeds only the second. Without
+          sync_first`` loses its reset              its reset the hold flag can rise one pclk edge
+                                                    early after presetn, while the acknowledge
+                                                    copy still holds its reset value of 1, so no
+                                                    access can start in that cycle. A model-check
+                                                    of the bridge alone (both resets, free clock
+                                                    order) proved its ports equal to the original.
+92        ``u_chan_i.u_farrow.lane1_value`` loaded  The register is read by the multiplier only in
+          in every cycle of ``finish_write``        odd cycles, each after a load in the even cycle
+                                                    before, which the mutant performs alike. Its
+                                                    extra loads are overwritten before any read.
+                                                    This rests on that argument and on simulation.
+                                                    The same proof on the Farrow module was
+                                                    undecided after 360 s.
+========  ========================================  ============================================
