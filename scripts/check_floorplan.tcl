@@ -244,7 +244,7 @@ figure "signal layer limit in the database" $max_name "" [verdict [expr {$max_na
 # Scan chains
 # ---------------------------------------------------------------------------
 # Every flop must be a scan flop whose enable is driven from scan_en through
-# buffers only. Chain checks join this section once the chains are stitched.
+# buffers only.
 section "Scan chains"
 proc driving_port {iterm} {
     set net [$iterm getNet]
@@ -262,16 +262,133 @@ proc driving_port {iterm} {
 set flops 0
 set plain {}
 set loose {}
+set all_flops {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![is_flop $master_name]} continue
     incr flops
+    lappend all_flops $inst
     if {![string match ${scan_prefix}* $master_name]} { lappend plain [$inst getName]; continue }
     if {[driving_port [$inst findITerm SCE]] ne "scan_en"} { lappend loose [$inst getName] }
 }
 figure "flops" $flops "" [verdict [expr {$flops > 0}]]
 figure "flops without scan" [llength $plain] "" [verdict [expr {![llength $plain]}]] [lrange $plain 0 2]
 figure "scan enables not from scan_en" [llength $loose] "" [verdict [expr {![llength $loose]}]] [lrange $loose 0 2]
+
+# The clock port behind a clock pin, through single-input cells and the
+# clock gates, whose gated clocks belong to the port that feeds them.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach term [$net getBTerms] { return [$term getName] }
+        set driver ""
+        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        set inputs {}
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal] && [[$candidate getMTerm] getSigType] ni {POWER GROUND}} { lappend inputs $candidate }
+        }
+        if {[llength $inputs] != 1} { return "" }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+# Scan inputs and scan_out ports that a net reaches through buffers and
+# delay cells. Hold repair may put either kind in a scan path.
+proc scan_targets {net} {
+    set targets {}
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach term [$net getBTerms] {
+            if {[string match scan_out* [$term getName]]} { lappend targets [$term getName] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            if {[is_flop $master_name] && [[$iterm getMTerm] getName] eq "SCD"} { lappend targets $inst; continue }
+            if {[regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} $master_name]} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $targets
+}
+
+# Chains
+# Each chain is followed from its scan_in port through SCD and Q to the
+# scan_out port of the same index. Chains 0 to 7 shift on clk and chain 8
+# on pclk. A chain must not end on a synchronizer's first stage, because
+# that stage would then feed a port as well as its second stage.
+set chain_count 9
+set balance_share 0.01
+set on_chain [dict create]
+set twice {}
+set clk_lengths {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    set expected [expr {$index < 8 ? "clk" : "pclk"}]
+    set problem ""
+    set length 0
+    set domains {}
+    set last ""
+    set term [$block findBTerm "scan_in\[$index\]"]
+    set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+    if {$net eq "NULL"} { set problem "no scan_in\[$index\] net" }
+    while {$problem eq ""} {
+        set targets [scan_targets $net]
+        if {[llength $targets] != 1} {
+            set from [expr {$last eq "" ? "scan_in\[$index\]" : [$last getName]}]
+            set problem "[llength $targets] scan loads after $from"
+            break
+        }
+        set target [lindex $targets 0]
+        if {[string match scan_out* $target]} {
+            if {$target ne "scan_out\[$index\]"} { set problem "ends at $target" }
+            break
+        }
+        if {[dict exists $on_chain $target]} {
+            lappend twice [$target getName]
+            set problem "reaches [$target getName] again"
+            break
+        }
+        dict set on_chain $target $index
+        incr length
+        set last $target
+        set domain [clock_port [$target findITerm CLK]]
+        if {$domain ni $domains} { lappend domains $domain }
+        set net [[$target findITerm Q] getNet]
+    }
+    if {$problem eq "" && $length == 0} { set problem "no flops" }
+    if {$problem eq "" && $domains ne $expected} { set problem "clock domains [join $domains {, }], expected $expected" }
+    if {$problem eq "" && [regexp {sync_first|reset_first} [$last getName]]} {
+        set problem "ends on synchronizer first stage [$last getName]"
+    }
+    figure "chain $index ($expected) length" $length "" [verdict [expr {$problem eq ""}]] $problem
+    if {$index < 8} { lappend clk_lengths $length }
+}
+
+set off_chain {}
+foreach inst $all_flops {
+    if {![dict exists $on_chain $inst]} { lappend off_chain [$inst getName] }
+}
+figure "flops on no chain" [llength $off_chain] "" [verdict [expr {![llength $off_chain]}]] [lrange $off_chain 0 2]
+figure "flops reached twice" [llength $twice] "" [verdict [expr {![llength $twice]}]] [lrange $twice 0 2]
+
+# The eight clk chains may differ in length by 1% of their mean.
+set spread [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths]}]
+set mean [expr {[tcl::mathop::+ {*}$clk_lengths] / 8.0}]
+set allowed [expr {int($balance_share * $mean)}]
+figure "clk chain length spread" $spread "" [verdict [expr {$mean > 0 && $spread <= $allowed}]] "<= $allowed"
 
 # ---------------------------------------------------------------------------
 # Verdict

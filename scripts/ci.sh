@@ -45,11 +45,17 @@ step unit bash tb/unit/run.sh
 step signoff_function signoff_partial signoff/katowice_cal.toml --only lock,design,bench,mutants --out build/signoff_ci
 
 # ---------------------------------------------------------------------------
-# Flow through global placement
+# Flow through placement and scan stitching
 # ---------------------------------------------------------------------------
-step flow make ci-flow FLOW_BUILD=build/katowice_cal
-step signoff_early signoff_partial signoff/katowice_cal.toml --early build/katowice_cal/6_gplace.odb --out build/signoff_early
-step floorplan make check-floorplan FLOORPLAN_DB=build/katowice_cal/6_gplace.odb
+# The flow runs through global placement, then through detailed placement
+# and stitching, which take about a minute more, so that the floorplan
+# check and the scan shift simulation see the chains.
+placed=build/katowice_cal/8_stitch.odb
+step flow make stitch FLOW_BUILD=build/katowice_cal
+step signoff_early signoff_partial signoff/katowice_cal.toml --early $placed --out build/signoff_early
+step floorplan make check-floorplan FLOORPLAN_DB=$placed
+step scan_shift make scan-shift SCAN_DB=$placed
+step reset_xcheck make reset-xcheck XCHECK_DESIGN=build/katowice_cal/1_synth.v
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

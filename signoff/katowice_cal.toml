@@ -57,3 +57,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement"
+
+# ---------------------------------------------------------------------------
+# Faults of the project's own checks
+# ---------------------------------------------------------------------------
+[[fault]]
+name    = "rotated_macro"
+build   = "FLOORPLAN_DB=build/katowice_cal/8_stitch.odb openroad -no_init -exit scripts/rotate_macro.tcl"
+command = "make check-floorplan FLOORPLAN_DB=build/katowice_cal/8_stitch.odb"
+says    = "FLOORPLAN FAIL"
+needs   = ["build/katowice_cal/8_stitch.odb"]
