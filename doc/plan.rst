@@ -176,15 +176,15 @@ Every regressor is a signed 18-bit value. The window quantities are first
 scaled by a fixed power of two to the full scale of the reference code
 (2^15), as listed below.
 
-=====  ================  ===================================
-Index  Regressor         Window quantity q
-=====  ================  ===================================
-0..S-1 stage decision    d_(i+1) << 15
-S      back end          B << (S + 3)
-S+1    constant          none, the regressor is 2^15
-S+2    cubic             (r * r * r) >>> 18
-S+3    skew derivative   X << 2, differentiated
-=====  ================  ===================================
+======  ================  ===================================
+Index   Regressor         Window quantity q
+======  ================  ===================================
+0..S-1  stage decision    d_(i+1) << 15
+S       back end          B << (S + 3)
+S+1     constant          none, the regressor is 2^15
+S+2     cubic             (r * r * r) >>> 18
+S+3     skew derivative   X << 2, differentiated
+======  ================  ===================================
 
 The Farrow filter is a cubic Lagrange interpolator on 4 taps, evaluated in
 Horner form. The interpolation point is p = 3 + tau within the window,
@@ -345,14 +345,14 @@ the bridge's sample side and the channel registers) sits behind a gate
 whose enable is held high, so that its insertion delay matches the gated
 groups. The gates of each channel are listed below.
 
-==============  ===================================================  =========================================
-Gate            Registers and macro pins                             Enable
-==============  ===================================================  =========================================
-``u_gate_pipe`` correction pipeline, port registers, capture port 0  enabled, flushing, or in reset
-``u_gate_farrow`` Farrow unit, capture port 1                        reference in progress, or in reset
-``u_gate_accum`` accumulation unit, both ports of both acc macros    accumulation or update reading, or in reset
-``u_gate_update`` update engine                                      update in progress, or in reset
-==============  ===================================================  =========================================
+=================  ====================================================  ============================================
+Gate               Registers and macro pins                              Enable
+=================  ====================================================  ============================================
+``u_gate_pipe``    correction pipeline, port registers, capture port 0   enabled, flushing, or in reset
+``u_gate_farrow``  Farrow unit, capture port 1                           reference in progress, or in reset
+``u_gate_accum``   accumulation unit, both ports of both acc macros      accumulation or update reading, or in reset
+``u_gate_update``  update engine                                         update in progress, or in reset
+=================  ====================================================  ============================================
 
 When ``enable`` is cleared, the pipeline clock runs on for 12 cycles with
 valid forced low, so ``out_*_valid`` falls and the pipeline holds no stale
@@ -397,18 +397,18 @@ noise. The run covers 1,500 batches at CAL_STAGES = 4, with a step shift
 of 5 and an energy floor of 30. The time constants are given below in
 batches of 4,096 cycles.
 
-=========  ======================  ==========================================
+=========  =======================  ==========================================
 Parameter  Time constant (batches)  Note
-=========  ======================  ==========================================
+=========  =======================  ==========================================
 tau        27
 c0         34
 w_1        47
 w_2        283
-w_3        1,215                   one slow coupled mode with w_4, g and c3
+w_3        1,215                    one slow coupled mode with w_4, g and c3
 w_4        1,042
 g          1,182
 c3         1,176
-=========  ======================  ==========================================
+=========  =======================  ==========================================
 
 The slow mode sets the settling time, about 1,200 batches or 65 ms. A step
 shift of 4 halves it, and a shift of 6 does not settle within the run.
@@ -437,6 +437,19 @@ The core is a 3:2 rectangle sized at 46% utilization, counting standard
 cells after scan insertion, taps and macros. The six macros cover
 2 x (683.1 x 416.54 + 2 x 479.78 x 397.5) um2, which is 1.332 mm2. The
 outline is fixed at RTL freeze from the measured cell area.
+
+The RTL is frozen at commit 3810fc6. Its synthesized cells take 374,707
+um2, scan replacement adds an estimated 37,762 um2 and taps 41,838 um2,
+so 46% utilization with the macros gives the outline below. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test.
+
+==============  ====================
+Outline         Size (um)
+==============  ====================
+core            2,415.46 x 1,610.24
+die             2,439.38 x 1,632.00
+==============  ====================
 
 7.2 Regions
 -----------

@@ -42,7 +42,7 @@ cases_unchanged() {
 step cases cases_unchanged
 step model python3 model/cal_model.py
 step unit bash tb/unit/run.sh
-step signoff_function signoff_partial signoff/katowice_cal.toml --only lock,design,bench,mutants --out build/signoff_ci
+step signoff_function signoff_partial signoff/katowice_cal.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 # ---------------------------------------------------------------------------
 # Flow through placement and scan stitching

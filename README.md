@@ -42,6 +42,11 @@ sign-off run are still open.
 
 ## What is closed and what is open
 
+The RTL is frozen at commit 3810fc6, with a core of 2,415.46 x 1,610.24 um
+and a die of 2,439.38 x 1,632.00 um at 46% utilization (`doc/plan.rst`
+section 7.1). After the freeze an RTL change needs a reason from a report,
+a review or a failing test.
+
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the
 review table (`doc/design_review.rst`), the bit-exact model, the full RTL
 at CAL_STAGES = 4, the self-checking bench with eleven runs, the
