@@ -22,13 +22,29 @@ name = "shift"
 sdc  = ["flow/constraints/katowice_cal_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Scan ports in the functional mode
+# ---------------------------------------------------------------------------
+# The specification budgets the south pins at 10.0 ns in scan shift only.
+# Once the chains are stitched, scan_in and scan_out touch registers in the
+# functional mode too, and the same 10.0 ns holds there.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
+# The LEFs are the flow's run-time copies, which give every input pin a
+# gate area so that antennas on nets into the SRAMs are repaired and checked.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/katowice_cal/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/katowice_cal/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # ---------------------------------------------------------------------------
 # Crossings
