@@ -83,3 +83,16 @@ build   = "FLOORPLAN_DB=build/katowice_cal/8_stitch.odb openroad -no_init -exit 
 command = "make check-floorplan FLOORPLAN_DB=build/katowice_cal/8_stitch.odb"
 says    = "FLOORPLAN FAIL"
 needs   = ["build/katowice_cal/8_stitch.odb"]
+
+[[fault]]
+name    = "cut_scan_chain"
+build   = "FAULT_DB=build/katowice_cal/8_stitch.odb openroad -no_init -exit tests/faults/cut_chain.tcl"
+command = "make scan-shift SCAN_DB=build/katowice_cal/8_stitch.odb"
+says    = "1 failed"
+needs   = ["build/katowice_cal/8_stitch.odb"]
+
+[[fault]]
+name    = "output_no_clear"
+patch   = "tests/faults/output_no_clear.patch"
+command = "make reset-xcheck XCHECK_DESIGN="
+says    = "X or Z, first at"
