@@ -5,8 +5,8 @@
 .PHONY: FORCE all
 .DEFAULT_GOAL := all
 
-# Every result that the flow builds so far
-all: place
+# Every result of the flow, to the final GDS
+all: gds
 
 # ---------------------------------------------------------------------------
 # Physical flow
@@ -43,7 +43,7 @@ CTS_FROM     ?= $(if $(wildcard $(FLOW_BUILD)/8_stitch.odb),8_stitch,7_dplace)
 CLOCK_DB     ?= $(FLOW_BUILD)/final.odb
 TRUNK_DB     ?= $(FLOW_BUILD)/final.odb
 
-export PDK_ROOT FLOW_BUILD CAL_STAGES FLOW_RTL CTS_FROM
+export PDK_ROOT FLOW_BUILD CAL_STAGES FLOW_RTL CTS_FROM ROUTE_THREADS
 export QT_QPA_PLATFORM = offscreen
 
 FLOW_COMMON  = flow/config.tcl flow/session.tcl flow/grade.tcl flow/constraints/katowice_cal_func.sdc flow/constraints/katowice_cal_shift.sdc
@@ -142,7 +142,7 @@ $(FLOW_STAMPS)/10_grt: flow/10_grt.tcl $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD
 $(FLOW_BUILD)/10_grt.odb: $(FLOW_STAMPS)/10_grt
 	$(call flow_run,10_grt,$(OPENROAD_PNR) flow/10_grt.tcl)
 
-$(FLOW_STAMPS)/11_drt: flow/11_drt.tcl $(FLOW_COMMON) $(FLOW_BUILD)/10_grt.odb FORCE
+$(FLOW_STAMPS)/11_drt: flow/11_drt.tcl $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/10_grt.odb FORCE
 	$(flow_stamp)
 $(FLOW_BUILD)/11_drt.odb: $(FLOW_STAMPS)/11_drt
 	$(call flow_run,11_drt,$(OPENROAD_PNR) flow/11_drt.tcl)
@@ -182,8 +182,13 @@ flow-clean:
 #   bench         the top-level bench through signoff
 #   model-long    the model's convergence runs (minutes, outside CI)
 #   paths         worst setup slack by path class on FLOW_DB (default 7_dplace)
+#   signoff       rebuild to GDS, then the signoff command and the own checks
+#                 (scripts/signoff_all.sh; hours, outside CI)
 
-.PHONY: ci cases unit bench model-long paths
+.PHONY: ci cases unit bench model-long paths signoff
+
+signoff:
+	bash scripts/signoff_all.sh
 
 ci:
 	bash scripts/ci.sh

@@ -11,6 +11,7 @@ set project_dir  [file dirname $flow_dir]
 set build_dir    build/katowice_cal
 if {[info exists ::env(FLOW_BUILD)]} { set build_dir $::env(FLOW_BUILD) }
 set report_dir   $build_dir/reports
+set sdc_dir      $flow_dir/constraints
 set view_dir     $build_dir/views
 set cal_stages   4
 if {[info exists ::env(CAL_STAGES)]} { set cal_stages $::env(CAL_STAGES) }
@@ -114,3 +115,55 @@ proc scan_twin {master_name} {
     if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} $master_name -> base]} { return "" }
     return ${::scan_prefix}$base
 }
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+set clock_port      clk
+set clock_buffer    sky130_fd_sc_hd__clkbuf_16
+set clock_inverter  sky130_fd_sc_hd__clkinv_16
+set stage_threads   8
+if {[info exists ::env(ROUTE_THREADS)]} { set stage_threads $::env(ROUTE_THREADS) }
+
+# The feed is a pair of clkinv_16 at the pin, and the second drives the
+# whole run to the centre and on to the gates. A clkbuf_16 there left
+# 0.49 ns of transition at the farthest gate at the slow corner, the pair
+# 0.35 ns, and a stage halfway would cost 0.3 ns of insertion delay.
+set trunk_step_um   2500.0
+
+# Leaf transition at the typical corner must stay under 0.15 ns for
+# sign-off, and the worst leaf reaches 0.12 ns on a clkbuf_16.
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_buffers     {sky130_fd_sc_hd__clkbuf_16}
+
+# The tree builder splits any group of over 15 loads below its root buffer,
+# which would add a level under some taps and not under others.
+set tap_loads       15
+set macro_stages    2
+
+# Early taps are padded with trunk buffers of about 0.25 ns each, the delay
+# of a lightly loaded clkbuf_16 at the slow corner with the aging derate.
+set pad_step_ns     0.25
+
+# ---------------------------------------------------------------------------
+# Timing repair after the tree
+# ---------------------------------------------------------------------------
+set repair_roles    {slow fast}
+set repair_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}
+set setup_margin_ns 0.0
+set hold_margin_ns  0.05
+
+# ---------------------------------------------------------------------------
+# Routing and fill
+# ---------------------------------------------------------------------------
+# Set just before global routing. Placement must not see them: the placer
+# would inflate the cells and overflow.
+set layer_adjustments  {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set diode_cell         sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_margin     30
+set fill_masters {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+

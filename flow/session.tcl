@@ -27,12 +27,16 @@ proc read_timing_views {} {
 # Every STA warning while the SDC is read stops the flow, so that a pattern
 # which matches nothing can't pass unseen.
 proc read_constraints {mode} {
+    read_sdc_at $mode $::corner_slow
+}
+
+proc read_sdc_at {mode corner args} {
     set ::SIGNOFF_MODE   $mode
-    set ::SIGNOFF_CORNER $::corner_slow
-    set ::SIGNOFF_ROLE   [dict get $::corner_role $::corner_slow]
+    set ::SIGNOFF_CORNER $corner
+    set ::SIGNOFF_ROLE   [dict get $::corner_role $corner]
     rename ::sta::sta_warn ::sta::sta_warn_plain
     proc ::sta::sta_warn {id message} { error "STA-$id while reading constraints: $message" }
-    set failed [catch {read_sdc $::flow_dir/constraints/${::design_top}_$mode.sdc} message]
+    set failed [catch {read_sdc {*}$args $::sdc_dir/${::design_top}_$mode.sdc} message]
     rename ::sta::sta_warn {}
     rename ::sta::sta_warn_plain ::sta::sta_warn
     if {$failed} { error $message }
@@ -53,6 +57,64 @@ proc check_constraints {} {
         error "check_setup is not clean"
     }
     stage_log "check_setup clean"
+}
+
+# ---------------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------------
+# Each corner is a timing mode and a scene of its own, so that the SDC, and
+# with it the grade's derate, is read once for each corner. set_mode does
+# not return to a mode that exists, so commands are sent to a corner's mode
+# through its scene.
+proc role_corner {role} {
+    dict for {corner known} $::corner_role { if {$known eq $role} { return $corner } }
+    error "no corner has the role $role"
+}
+
+proc define_corner_scenes {roles} {
+    foreach role $roles {
+        set corner [role_corner $role]
+        if {![llength [get_libs -quiet sky130_fd_sc_hd__$corner]]} { read_liberty [corner_lib $corner] }
+    }
+    foreach role $roles { set_mode $role }
+    foreach role $roles {
+        define_scene $role -mode $role -liberty [concat [corner_lib [role_corner $role]] [lmap master $::sram_masters { sram_lib $master }]]
+    }
+}
+
+proc use_scene {role} {
+    sta::set_cmd_scene [sta::find_scene $role]
+}
+
+# Scenes must exist and parasitics be estimated first: at_mean_arrival in
+# the SDC measures the tree of the corner that it is read for.
+# The arrival helper refuses a second reference-pin delay on a port. It
+# keeps one list for the session, and each mode sets its ports afresh, so
+# the list is cleared between modes.
+proc read_corner_constraints {mode roles} {
+    foreach role $roles {
+        use_scene $role
+        if {[info exists ::clock_arrival::referenced]} { set ::clock_arrival::referenced {} }
+        read_sdc_at $mode [role_corner $role] -mode $role
+        check_constraints
+        release_test_pins
+    }
+    use_scene [lindex $roles 0]
+}
+
+proc write_corner_report {stage roles} {
+    set file [open $::report_dir/$stage.txt a]
+    puts $file "\nTiming by corner (func)"
+    puts $file [format "  %-12s %12s %12s %12s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+    foreach role $roles {
+        set values {}
+        foreach side {max min} {
+            lappend values [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_scene $role $side]])}]
+            lappend values [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $role $side]]
+        }
+        puts $file [format "  %-12s %12.3f %12.3f %12.3f %12.3f" [role_corner $role] {*}$values]
+    }
+    close $file
 }
 
 # ---------------------------------------------------------------------------
@@ -243,3 +305,56 @@ proc write_stage_report {stage} {
     close $channel
     return $worst
 }
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+proc is_fill {inst} {
+    return [expr {[[$inst getMaster] getName] in $::fill_masters}]
+}
+
+proc fill_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] { if {[is_fill $inst]} { incr count } }
+    return $count
+}
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+# KLayout reads the DEF through a run-time copy of the flow platform's
+# technology file. Its LEF paths would count from the DEF's folder, and a
+# LEF that is not found costs the vias with a warning only, so the copy
+# names every LEF by its full path. Pins of the block and of the LEFs go to
+# the pin purpose (datatype 16) of their layer, where sign-off reads them.
+proc write_layout_technology {file} {
+    set platform $::env(FLOW_HOME)/platforms/sky130hd
+    set channel [open $platform/sky130hd.lyt r]
+    set text [read $channel]
+    close $channel
+    set lefs [concat $::tech_lef $::cell_lef [lmap master $::sram_masters { sram_lef $master }]]
+    set entries [join [lmap lef $lefs { string cat <lef-files> [file normalize $lef] </lef-files> }] ""]
+    foreach {pattern replacement} [list \
+        {<lef-files>[^<]*</lef-files>} $entries \
+        {<base-path>[^<]*</base-path>} <base-path>$platform</base-path> \
+        {<produce-pins>true</produce-pins>} "<produce-pins>true</produce-pins><pins-suffix-string>.pin</pins-suffix-string><pins-datatype-string>16</pins-datatype-string><lef_pins-suffix-string>.pin</lef_pins-suffix-string><lef_pins-datatype-string>16</lef_pins-datatype-string>"] {
+        if {![regsub $pattern $text $replacement text]} { error "layout technology: no match for $pattern in $platform/sky130hd.lyt" }
+    }
+    set channel [open $file w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+proc stream_gds {def gds} {
+    set technology $::view_dir/${::design_top}.lyt
+    write_layout_technology $technology
+    set layouts [concat $::cell_dir/gds/sky130_fd_sc_hd.gds [lmap master $::sram_masters { string cat $::sram_dir/gds/$master.gds }]]
+    foreach layout $layouts { if {![file exists $layout]} { error "stream: no layout $layout" } }
+    file delete -force $gds
+    exec klayout -zz -rd design_name=$::design_top -rd in_def=[file normalize $def] -rd in_files=[join $layouts " "] \
+        -rd seal_file= -rd out_file=[file normalize $gds] -rd tech_file=[file normalize $technology] -rd layer_map= \
+        -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+    if {![file exists $gds]} { error "stream: KLayout wrote no $gds" }
+    stage_log "wrote $gds"
+}
+

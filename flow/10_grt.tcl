@@ -1,0 +1,122 @@
+# ---------------------------------------------------------------------------
+# 10_grt.tcl  --  global routing, antennas and repair at global route
+# ---------------------------------------------------------------------------
+source [file join [file dirname [info script]] session.tcl]
+source $flow_dir/clock_trunk.tcl
+set_thread_count $stage_threads
+
+open_checkpoint 9_cts
+define_corner_scenes $repair_roles
+set_wire_rc -signal -layer met2
+set_wire_rc -clock  -layer met4
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_corner_constraints func $repair_roles
+set_dont_use [get_lib_cells [lmap pattern $repair_dont_use { string cat */ $pattern }]]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+set block [ord::get_db_block]
+
+# The congestion table of the last global route: layer, resource, demand,
+# usage and overflow, as the router prints it.
+proc congestion_rows {text} {
+    set rows {}
+    set table 0
+    foreach line [split $text "\n"] {
+        if {[string match "*Final congestion report*" $line]} { set table 1; set rows {}; continue }
+        if {$table && [regexp {^(\S+)\s+(\d+)\s+(\d+)\s+([\d.]+%)\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> layer resource demand usage horizontal vertical total]} {
+            lappend rows [list $layer $resource $demand $usage $total]
+        }
+    }
+    return $rows
+}
+
+proc route_globally {name args} {
+    set command [list global_route -congestion_report_file $::report_dir/$name.congestion.rpt -verbose {*}$args]
+    if {[catch {tee -variable text $command} message]} {
+        write_db $::build_dir/${name}_failed.odb
+        error "global route overflows, see $::report_dir/$name.congestion.rpt and ${name}_failed.odb: $message"
+    }
+    return $text
+}
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+set grt_text [route_globally 10_grt]
+estimate_parasitics -global_routing
+set before [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+stage_log [format "after global route: setup %.3f ns, tns %.3f ns, hold %.3f ns" {*}$before]
+
+# ---------------------------------------------------------------------------
+# Repair with global-route parasitics
+# ---------------------------------------------------------------------------
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_timing -setup -setup_margin $setup_margin_ns
+repair_timing -hold -hold_margin $hold_margin_ns
+global_route -start_incremental
+detailed_placement
+set repair_text [route_globally 10_grt_repair -end_incremental]
+clock_trunk::fix
+estimate_parasitics -global_routing
+
+# The new buffers' routes can cost the hold margin again, so one more round
+# of hold repair follows the incremental route when it does.
+if {[worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin $hold_margin_ns
+    global_route -start_incremental
+    detailed_placement
+    set repair_text [route_globally 10_grt_hold -end_incremental]
+    clock_trunk::fix
+    estimate_parasitics -global_routing
+}
+set after [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+stage_log [format "after repair: setup %.3f ns, tns %.3f ns, hold %.3f ns" {*}$after]
+tee -file $report_dir/10_grt.paths.txt -quiet {report_checks -path_delay max -group_path_count 5 -format end}
+tee -file $report_dir/10_grt.paths.txt -append -quiet {report_checks -path_delay max -fields {slew cap fanout} -digits 3}
+write_stage_report 10_grt
+write_corner_report 10_grt $repair_roles
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+# Last, since the parasitics estimate refuses the routes that antenna repair
+# leaves (EST-0104). The slack above is from before the diodes.
+set cells_before [llength [$block getInsts]]
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+set diodes [expr {[llength [$block getInsts]] - $cells_before}]
+check_placement -verbose
+global_connect
+check_supplies
+
+# The router drops the rule of a trunk net in a congested spot (GRT-0273),
+# and the detailed router takes it again from here.
+set rule [$block findNonDefaultRule $clock_trunk::rule]
+set restored [llength [lmap net [clock_trunk::nets] { if {[$net getNonDefaultRule] eq $rule} continue; set net }]]
+clock_trunk::apply_rule
+stage_log "trunk rule set again on $restored nets"
+
+# ---------------------------------------------------------------------------
+# Report and save
+# ---------------------------------------------------------------------------
+set report [open $report_dir/10_grt.txt a]
+foreach title {"Global route, first pass" "Global route after repair"} text [list $grt_text $repair_text] {
+    puts $report "\n$title"
+    set rows [congestion_rows $text]
+    if {![llength $rows]} { puts $report "  no congestion table printed"; continue }
+    puts $report [format "  %-10s %12s %12s %10s %10s" layer resource demand usage overflow]
+    foreach row $rows { puts $report [format "  %-10s %12s %12s %10s %10s" {*}$row] }
+}
+puts $report "\nSlack with global-route parasitics, slow and fast corners (ns)"
+puts $report [format "  %-34s %12.3f %12.3f" "setup WNS before and after repair" [lindex $before 0] [lindex $after 0]]
+puts $report [format "  %-34s %12.3f %12.3f" "setup TNS before and after repair" [lindex $before 1] [lindex $after 1]]
+puts $report [format "  %-34s %12.3f %12.3f" "hold WNS before and after repair" [lindex $before 2] [lindex $after 2]]
+puts $report "\nAntennas and trunk rule"
+puts $report [format "  %-34s %12d" "diodes added" $diodes]
+puts $report [format "  %-34s %12d" "trunk nets given their rule again" $restored]
+close $report
+
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option [list "Heat Maps/Routing Congestion" true] $report_dir/10_grt.png
+save_checkpoint 10_grt

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# signoff_all.sh  --  full rebuild to GDS and every sign-off check
+# ---------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=build/katowice_cal
+LOGS=build/signoff_all
+mkdir -p "$LOGS"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "signoff_all: $name"
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "passed  $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    echo "failed  $name ($(( $(date +%s) - start )) s), log $LOGS/$name.log"
+  fi
+  tail -n 3 "$LOGS/$name.log"
+}
+
+# ---------------------------------------------------------------------------
+# Build
+# ---------------------------------------------------------------------------
+# Without a final database and GDS nothing below can run, so a failed build
+# ends the script.
+if ! make gds > "$LOGS/build.log" 2>&1; then
+  tail -n 30 "$LOGS/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# ---------------------------------------------------------------------------
+# The signoff command and the project's own checks
+# ---------------------------------------------------------------------------
+step signoff signoff run signoff/katowice_cal.toml
+step floorplan make check-floorplan FLOORPLAN_DB=$BUILD/final.odb
+step clock make clock-report CLOCK_DB=$BUILD/final.odb
+step trunk make trunk-report TRUNK_DB=$BUILD/final.odb
+step scan_shift make scan-shift SCAN_DB=$BUILD/final.odb
+step reset_xcheck make reset-xcheck XCHECK_DESIGN=$BUILD/final.odb
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
