@@ -8,7 +8,8 @@ Flow runs
 
 Every run of the flow that decided something is listed below, with its
 record. Slack is at ss_100C_1v60 in the functional mode with the grade's
-derates, against ideal clocks before the clock tree. Cells exclude taps
+derates, against ideal clocks for runs that end before the clock tree,
+and from sign-off's extracted timing for routed runs. Cells exclude taps
 and macros. A dash marks a figure that the stage does not give.
 
 .. list-table::
@@ -47,3 +48,14 @@ and macros. A dash marks a figure that the stage does not give.
      - 57,571
      - 46.20%
      - 002_delay_abc.rst
+   * - 003
+     - 21f7a2e
+     - routed, GDS, full sign-off
+     - -3.536
+     - see record
+     - -0.509
+     - 0
+     - 0
+     - 62,318
+     - 47.75%
+     - 003_first_full_pass.rst

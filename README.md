@@ -12,33 +12,43 @@ weights, back-end gain, offset, cubic term and timing skew. Configuration
 and status use a 32-bit APB slave on its own 40 MHz clock. The block is
 one flat level on sky130hd with six SRAM macros.
 
-![Placed design, run 002](runs/figures/placement.png)
+![Routed design, run 003](runs/figures/routed.png)
 
-The picture shows placement density after detailed placement (run 002):
-the channel Q macro row in the south, the channel I row in the north, and
-the logic of both channels in the centre band between them.
+The picture shows the routed design of run 003: the channel Q macro row
+in the south, the channel I row in the north, and the logic of both
+channels in the centre band between them, with the APB pins on the north
+edge and the ADC inputs on the west.
 
 ## Targets and results
 
-Figures come from commit 827bf49 onwards, runs named in the last column.
-The design is **not signed off**: the clock tree, routing and the full
-sign-off run are still open.
+The first full sign-off run (run 003, layout built at commit 21f7a2e)
+ended in SIGNOFF FAIL: 26 checks passed and antenna, slack, clocks and
+electrical failed. The design is **not signed off**. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Corrected samples per cycle, per channel | at least 1.0 | 1.0 | bench `workload` (signoff bench) |
-| Weight update interval | at most 4,096 cycles | 4,096 | bench `workload` |
-| Latency, raw code to corrected output | at most 11 cycles | 10 | bench `workload` |
-| Setup at ss_100C_1v60, aged, OCV, placed | slack at least 0 | +0.199 ns (ideal clocks) | run 002 |
-| Utilization of the placed core | 46% | 46.20% | run 002 |
-| Port registers within 100 um of their pins | 100 um | 23.1 um worst | run 002 |
-| Hold at ss and ff | slack at least 0 | not run yet | |
-| Clock insertion delay / skew | 3.5 ns / 0.6 ns | not run yet | |
-| Transition, data / clock | 1.0 ns / 0.5 ns | no violation at placement (data) | run 002 |
-| Static IR drop per rail | 3% | not run yet | |
-| Trunk length on met3/met4 at double width | all | not run yet | |
-| RTL coverage, lines / branches | 90% / 90% | 99.7% / 98.1% | signoff coverage |
-| Mutants caught (all / control) | 85% / 70% | passed, 6 survivors | signoff mutants |
+| Corrected samples per cycle, per channel | at least 1.0 | 1.0 | run 003, bench `workload` |
+| Weight update interval | at most 4,096 cycles | 4,096 | run 003, bench `workload` |
+| Latency, raw code to corrected output | at most 11 cycles | 10 | run 003, bench `workload` |
+| Setup, func, ss_100C_1v60 with aging and OCV | slack at least 0 | -3.536 ns (missed) | run 003 |
+| Setup, func, tt and ff | slack at least 0 | +1.698 ns, +2.155 ns | run 003 |
+| Hold, func, ss and ff | slack at least 0 | -0.509 ns, -0.198 ns (missed) | run 003 |
+| Shift mode, ss | slack at least 0 | -9.82 ns recovery from rst_n (missed) | run 003 |
+| Clock insertion delay, slow corner | at most 3.5 ns | 3.859 ns mean arrival (missed) | run 003, sign-off figure |
+| Clock skew | at most 0.6 ns | 1.669 ns (missed) | run 003, sign-off figure |
+| Transition, data | at most 1.0 ns | 5,810 pins over at ss (missed) | run 003 |
+| Transition, clock pins at typical | at most 150 ps (sign-off) | 580 ps (missed) | run 003 |
+| Static IR drop per rail | at most 3% | 0.074% | run 003 |
+| Trunk length on met3/met4 at double width | all | 816 segments on met1/met2 (missed) | run 003, trunk report |
+| DRC, LVS, router markers | none | 0, clean, 0 | run 003 |
+| Power at the workload | | 92.95 mW | run 003 |
+| Utilization | 46% at freeze | 46.20% placed, 47.75% routed | runs 002, 003 |
+| RTL coverage, lines / branches | 90% / 90% | 99.7% / 98.1% | run 003 |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | run 003 |
+
+Figures of run 003 are in `runs/signoff.csv`, written by `signoff run
+--record`.
 
 ## What is closed and what is open
 
@@ -50,14 +60,20 @@ a review or a failing test.
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the
 review table (`doc/design_review.rst`), the bit-exact model, the full RTL
 at CAL_STAGES = 4, the self-checking bench with eleven runs, the
-constraints for both modes, and the flow through detailed placement with
-setup met at the slow corner against ideal clocks.
+constraints for both modes, and the flow from synthesis to GDS, with scan
+stitching, the scripted clock trunk, routing and fill. On run 003 the
+bench, gate-level runs, equivalence, crossings, DRC, LVS, routing, power
+and IR drop pass.
 
-Open: scan stitching and the scan shift simulation, the clock tree and its
-trunk, routing, GDS and the full sign-off run; better tests for the six
-surviving mutants; the planned size, which the design exceeds (57,571
-placed cells against 37,000, see `doc/plan.rst` section 10). Items that
-sign-off would fail stand in `signoff/pending`.
+Open, with their causes in `runs/003_first_full_pass.rst`: setup at the
+slow corner, hold at every corner, shift-mode reset timing, slew and
+capacitance, clock-pin slew and skew, one antenna net, and the trunk's
+layers. Their fix is the ECO stage on extracted parasitics and a layer
+range on the trunk nets. The design exceeds the planned size (57,571
+placed cells against 37,000, `doc/plan.rst` section 10), and the locked
+limit `cells` is twice the specification's plan (`signoff/pending`). The
+own clock report counts antenna diodes as clock pins. Two mutants survive
+with no port able to show them (`doc/plan.rst` section 11.2).
 
 ## Tools
 
@@ -71,8 +87,10 @@ sky130 SRAM macros under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: every check that CI runs (`scripts/ci.sh`), closing with `N passed, M failed` |
-| `make` | the flow through detailed placement |
-| `make synth`, `floorplan`, `taps`, `pdn`, `scan`, `gplace`, `dplace` | one stage with what it needs |
+| `make` | the flow to the final GDS |
+| `make signoff` | rebuild to GDS, then the signoff command and the own checks (hours, outside CI) |
+| `make synth`, `floorplan`, `taps`, `pdn`, `scan`, `gplace`, `dplace`, `stitch`, `cts`, `route`, `final`, `gds`, `eco` | one stage with what it needs |
+| `make scan-shift`, `reset-xcheck`, `clock-report`, `trunk-report` | the own checks on a database |
 | `make check-floorplan` | the floorplan, pin, macro and scan targets on a placed database |
 | `make bench` | the top-level bench through signoff |
 | `make unit` | the unit benches of the shared blocks |
