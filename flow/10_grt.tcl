@@ -7,8 +7,7 @@ set_thread_count $stage_threads
 
 open_checkpoint 9_cts
 define_corner_scenes $repair_roles
-set_wire_rc -signal -layer met2
-set_wire_rc -clock  -layer met4
+set_estimate_rc
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_corner_constraints func $repair_roles

@@ -7,7 +7,9 @@ set_thread_count $stage_threads
 open_checkpoint 10_grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The trunk's long guides below met3 move up first (see clock_trunk.tcl).
 proc route_in_detail {} {
+    stage_log "[clock_trunk::lift_guides [split $::clock_layers -]] trunk guides moved to $::clock_layers"
     detailed_route -output_drc $::report_dir/11_drt.drc.rpt -drc_report_iter_step 10 -verbose 1
     return [drt::detailed_route_num_drvs]
 }

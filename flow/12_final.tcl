@@ -31,8 +31,7 @@ write_verilog -include_pwr_gnd $build_dir/final.pg.v
 # Parasitics are estimated from placement. Sign-off extracts them.
 set final_roles {slow typical fast}
 define_corner_scenes $final_roles
-set_wire_rc -signal -layer met2
-set_wire_rc -clock  -layer met4
+set_estimate_rc
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_corner_constraints func $final_roles

@@ -15,8 +15,7 @@ set block [ord::get_db_block]
 set spef_dir build/signoff/$design_top/parasitics
 if {[info exists ::env(ECO_SPEF_DIR)]} { set spef_dir $::env(ECO_SPEF_DIR) }
 define_corner_scenes $repair_roles
-set_wire_rc -signal -layer met2
-set_wire_rc -clock  -layer met4
+set_estimate_rc
 set spef_files {}
 foreach role $repair_roles {
     set file $spef_dir/[role_corner $role].spef

@@ -9,8 +9,7 @@ set cts_from 7_dplace
 if {[info exists ::env(CTS_FROM)]} { set cts_from $::env(CTS_FROM) }
 open_checkpoint $cts_from
 define_corner_scenes $repair_roles
-set_wire_rc -signal -layer met2
-set_wire_rc -clock  -layer met4
+set_estimate_rc
 estimate_parasitics -placement
 read_corner_constraints func $repair_roles
 set_dont_use [get_lib_cells [lmap pattern $repair_dont_use { string cat */ $pattern }]]
@@ -47,11 +46,14 @@ foreach role $repair_roles {
 }
 estimate_parasitics -placement
 stage_log [format "tap spread before padding %.3f ns" [clock_trunk::tap_spread]]
-set added [clock_trunk::pad $pad_step_ns]
-detailed_placement
-clock_trunk::fix
-estimate_parasitics -placement
-stage_log [format "padding: %d buffers, tap spread %.3f ns" $added [clock_trunk::tap_spread]]
+# A second round takes up what the first one's rounding left.
+foreach round {1 2} {
+    set added [clock_trunk::pad $pad_step_ns]
+    detailed_placement
+    clock_trunk::fix
+    estimate_parasitics -placement
+    stage_log [format "padding round %d: %d buffers, tap spread %.3f ns" $round $added [clock_trunk::tap_spread]]
+}
 
 grade::define_trunk_rule
 clock_trunk::apply_rule

@@ -263,11 +263,15 @@ proc clock_trunk::move_load {iterm net} {
 # ---------------------------------------------------------------------------
 # Build
 # ---------------------------------------------------------------------------
-# The feed runs from the pin to the centre of the core and reaches every
-# clock gate there. The loads of each gate span most of the core, so each
-# gate drives its own half spines, west and east beside it, with branches
-# north and south and taps at their ends. A tap drives one group of loads,
-# and the tree builder adds one cluster level below it.
+# The feed runs from the pin to the root at the centre of the core, which
+# drives every clock gate. The loads of each gate span most of the core, so
+# each gate drives its own half spines, west and east, each split into
+# branches north and south, whose drivers sit beside the gate and run out
+# to a few taps each. A tap drives one group of loads, and the tree builder
+# adds one cluster level below it. The feed and the root are a pair of
+# clkinv_16, which drive their 0.3 pF faster than a clkbuf_16 would. Below
+# the gate the loads are lighter, and the buffers' smaller input keeps the
+# gate fast.
 proc clock_trunk::build {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -276,38 +280,45 @@ proc clock_trunk::build {} {
     set gates [gates]
     if {![llength $gates]} { error "clock_trunk: no clock gate on $::clock_port" }
 
-    # Feed from the pin to the centre
+    # Feed and root
     set pin_box [[lindex [[$block findBTerm $::clock_port] getBPins] 0] getBBox]
     lassign [centre $pin_box] pin_x pin_y
     set path [route_points [expr {max($pin_x, [$core xMin])}] $pin_y $centre_x $centre_y]
+    set stops [points_along $path [dbu $::trunk_step_um]]
+    if {[llength $stops] % 2} { error "clock_trunk: the feed needs an even number of inverters, set trunk_step_um to suit" }
     set feed $port
     set index 0
-    foreach stop [lrange [points_along $path [dbu $::trunk_step_um]] 0 end-1] {
-        foreach step {0 1} {
-            set feed [output_net [add_buffer feed_$index $feed {*}$stop $::clock_inverter]]
-            incr index
-        }
+    foreach stop [lrange $stops 0 end-1] {
+        set feed [output_net [add_buffer feed_$index $feed {*}$stop $::clock_inverter]]
+        incr index
     }
+    set feed [output_net [add_buffer root $feed {*}[lindex $stops end] $::clock_inverter]]
 
+    # The gates stand in a bank of three by three around the root, so that
+    # the root's net stays short. The loads of every gate span most of the
+    # core, and the centre of the core is near the centre of each gate's
+    # loads.
+    set pitch_x [dbu $::bank_pitch_um]
+    set pitch_y [dbu [expr {$::bank_pitch_um / 2}]]
+    set slot 0
     foreach gate $gates {
-        # Gate at the centre of its loads
         set gate_net [[$gate findITerm GCLK] getNet]
         set loads [lmap iterm [$gate_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
-        lassign [extent [lmap iterm $loads { pin_point $iterm }]] lx ly ux uy
-        lassign [clear_of_macros [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]] gate_x gate_y
+        set gate_x [expr {$centre_x + ($slot % 3 - 1) * $pitch_x}]
+        set gate_y [expr {$centre_y + ($slot / 3 % 3 - 1) * $pitch_y}]
         place $gate $gate_x $gate_y
         move_load [$gate findITerm CLK] $feed
+        incr slot
 
-        set sides [dict create west {} east {}]
+        # Loads by quarter around the gate: the half spine west or east, and
+        # its branch north or south
+        set quarters [dict create]
         foreach iterm $loads {
-            dict lappend sides [expr {[lindex [pin_point $iterm] 0] < $gate_x ? "west" : "east"}] $iterm
+            lassign [pin_point $iterm] x y
+            dict lappend quarters [expr {$x < $gate_x ? "west" : "east"}]_[expr {$y < $gate_y ? "south" : "north"}] $iterm
         }
         set tag [gate_tag $gate]
-        dict for {side iterms} $sides {
-            if {![llength $iterms]} continue
-            set offset [dbu [expr {($side eq "west" ? -1 : 1) * 4 * $::site_width}]]
-            set spine [output_net [add_buffer ${tag}_$side $gate_net [expr {$gate_x + $offset}] $gate_y]]
-
+        dict for {quarter iterms} $quarters {
             # Register groups of equal size, and one group for each macro pin
             set registers {}
             set macro_pins {}
@@ -327,20 +338,23 @@ proc clock_trunk::build {} {
                 lappend taps [clear_of_macros {*}[pin_point $iterm]]
             }
 
-            # Branches over equal groups of taps
+            # Branch drivers beside the gate, each for a group of nearby taps
             set number 0
-            foreach branch [groups $taps [expr {int(ceil(sqrt([llength $taps])))}]] {
-                set point [clear_of_macros {*}[mean_point [lmap index $branch { lindex $taps $index }]]]
-                set branch_net [output_net [add_buffer ${tag}_${side}_branch_$number $spine {*}$point]]
+            foreach branch [groups $taps [expr {int(ceil(double([llength $taps]) / $::branch_taps))}]] {
+                set offset_x [dbu [expr {([string match west* $quarter] ? -1 : 1) * (6 + 8 * ($number / 2)) * $::site_width}]]
+                set offset_y [dbu [expr {([string match *south $quarter] ? -1 : 1) * (1 + $number % 2) * $::row_height}]]
+                set branch_name ${tag}_${quarter}_$number
+                set branch_net [output_net [add_buffer $branch_name $gate_net [expr {$gate_x + $offset_x}] [expr {$gate_y + $offset_y}]]]
                 foreach index $branch {
-                    set tap_name ${tag}_${side}_tap_$index
-                    set tap_net [output_net [add_buffer $tap_name $branch_net {*}[lindex $taps $index]]]
+                    set tap [lindex $taps $index]
                     set group [lindex $groups $index]
+                    set tap_name ${branch_name}_tap_$index
+                    set tap_net [output_net [add_buffer $tap_name $branch_net {*}$tap]]
                     # A macro pin gets trunk stages in place of the two levels
                     # that the tree builder puts below a register tap.
                     if {[[[[lindex $group 0] getInst] getMaster] isBlock]} {
                         for {set stage 0} {$stage < $::macro_stages} {incr stage} {
-                            set tap_net [output_net [add_buffer ${tap_name}_stage_$stage $tap_net {*}[lindex $taps $index]]]
+                            set tap_net [output_net [add_buffer ${tap_name}_stage_$stage $tap_net {*}$tap]]
                         }
                     }
                     foreach iterm $group { move_load $iterm $tap_net }
@@ -391,72 +405,34 @@ proc clock_trunk::tap_arrivals {} {
     return $found
 }
 
-proc clock_trunk::clock_input {inst} {
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
-    return $iterm
-}
-
-proc clock_trunk::is_pad {inst} {
-    return [regexp {_pad_[0-9]+$} [$inst getName]]
-}
-
-# The gate, half spine and branch above a tap, and the tap, from the top.
-proc clock_trunk::ancestors {tap} {
-    set chain [list $tap]
-    set inst $tap
-    while 1 {
-        set driver [[[clock_input $inst] getNet] getFirstOutput]
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        if {[string match *_feed_* [$inst getName]]} break
-        if {![is_pad $inst]} { set chain [linsert $chain 0 $inst] }
-    }
-    return $chain
-}
-
-proc clock_trunk::insert_pads {inst count} {
+# Pads go between a tap and its loads, where the tap's light load gives
+# them a sharp input and so a steady delay.
+proc clock_trunk::insert_pads {tap count} {
     variable prefix
-    set input [clock_input $inst]
-    set net [$input getNet]
-    lassign [centre [$inst getBBox]] x y
-    set name [expr {[is_trunk_inst $inst] ? [string range [$inst getName] [string length ${prefix}_] end] : [gate_tag $inst]}]
+    set net [output_net $tap]
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    lassign [centre [$tap getBBox]] x y
+    set name [string range [$tap getName] [string length ${prefix}_] end]
     set index 0
     while {[[ord::get_db_block] findInst ${prefix}_${name}_pad_$index] ne "NULL"} { incr index }
     for {set stop [expr {$index + $count}]} {$index < $stop} {incr index} {
         set net [output_net [add_buffer ${name}_pad_$index $net $x $y]]
     }
-    move_load $input $net
+    foreach iterm $loads { move_load $iterm $net }
 }
 
-# Early taps are delayed to the latest by trunk buffers of about one step
-# each. Each level of the trunk, from the gates down, takes as many as all
-# the taps below it need, so that a late gate or branch is padded once and
-# not at every tap. Returns the number of buffers added.
+# Taps whose clock pins are early by a step or more get pads of about one
+# step each, never past the latest tap, which is left as it is. Returns the
+# number of buffers added.
 proc clock_trunk::pad {step} {
     set arrivals [tap_arrivals]
     set latest [tcl::mathfunc::max {*}[lmap {tap values} $arrivals { lindex $values 0 }]]
-    set deficit [dict create]
-    set chains [dict create]
-    dict for {tap values} $arrivals {
-        dict set deficit $tap [expr {$latest - [lindex $values 0]}]
-        dict set chains $tap [ancestors $tap]
-    }
-    set depth [tcl::mathfunc::max {*}[lmap {tap chain} $chains { llength $chain }]]
     set added 0
-    for {set level 0} {$level < $depth} {incr level} {
-        set below [dict create]
-        dict for {tap chain} $chains {
-            if {$level < [llength $chain]} { dict lappend below [lindex $chain $level] $tap }
-        }
-        dict for {inst taps} $below {
-            set need [tcl::mathfunc::min {*}[lmap tap $taps { dict get $deficit $tap }]]
-            set count [expr {$inst eq [lindex $taps 0] ? int(floor($need / $step + 0.5)) : int(floor($need / $step))}]
-            if {$count <= 0} continue
-            insert_pads $inst $count
-            incr added $count
-            foreach tap $taps { dict set deficit $tap [expr {[dict get $deficit $tap] - $count * $step}] }
-        }
+    dict for {tap values} $arrivals {
+        set count [expr {int(floor(($latest - [lindex $values 0]) / $step))}]
+        if {$count <= 0} continue
+        insert_pads $tap $count
+        incr added $count
     }
     return $added
 }
@@ -465,4 +441,53 @@ proc clock_trunk::pad {step} {
 proc clock_trunk::tap_spread {} {
     set means [lmap {tap values} [tap_arrivals] { lindex $values 0 }]
     return [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+}
+
+# ---------------------------------------------------------------------------
+# Guides
+# ---------------------------------------------------------------------------
+# The global router leaves stretches of the trunk on met1 and met2, even
+# though the block's clock layers are met3 and met4. Every wire guide of a
+# trunk net below met3 that is longer than a gcell moves to met3 and met4,
+# so that the detailed router keeps the trunk there. Its two end gcells
+# keep the old layer and get a via guide up to each new layer, so that the
+# route still joins the pins' guides. Returns the number of guides moved.
+proc clock_trunk::lift_guides {layers} {
+    set tech [[ord::get_db] getTech]
+    set by_level [dict create]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING"} { dict set by_level [$layer getRoutingLevel] $layer }
+    }
+    set targets [lmap name $layers { $tech findLayer $name }]
+    set levels [lmap target $targets { $target getRoutingLevel }]
+    set lowest [tcl::mathfunc::min {*}$levels]
+    set highest [tcl::mathfunc::max {*}$levels]
+    set moved 0
+    foreach net [nets] {
+        foreach guide [$net getGuides] {
+            set layer [$guide getLayer]
+            set level [$layer getRoutingLevel]
+            if {[$layer getName] eq "li1" || $level >= $lowest} continue
+            if {[[$guide getViaLayer] getName] ne [$layer getName]} continue
+            set box [$guide getBox]
+            set side [expr {min([$box dx], [$box dy])}]
+            if {max([$box dx], [$box dy]) <= $side} continue
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] lx ly ux uy
+            if {[$box dx] > [$box dy]} {
+                set ends [list [odb::new_Rect $lx $ly [expr {$lx + $side}] $uy] [odb::new_Rect [expr {$ux - $side}] $ly $ux $uy]]
+            } else {
+                set ends [list [odb::new_Rect $lx $ly $ux [expr {$ly + $side}]] [odb::new_Rect $lx [expr {$uy - $side}] $ux $uy]]
+            }
+            foreach end $ends {
+                odb::dbGuide_create $net $layer $layer $end 0
+                for {set step $level} {$step < $highest} {incr step} {
+                    odb::dbGuide_create $net [dict get $by_level $step] [dict get $by_level [expr {$step + 1}]] $end 0
+                }
+            }
+            foreach target $targets { odb::dbGuide_create $net $target $target $box 0 }
+            odb::dbGuide_destroy $guide
+            incr moved
+        }
+    }
+    return $moved
 }

@@ -125,25 +125,40 @@ set clock_inverter  sky130_fd_sc_hd__clkinv_16
 set stage_threads   8
 if {[info exists ::env(ROUTE_THREADS)]} { set stage_threads $::env(ROUTE_THREADS) }
 
-# The feed is a pair of clkinv_16 at the pin, and the second drives the
-# whole run to the centre and on to the gates. A clkbuf_16 there left
-# 0.49 ns of transition at the farthest gate at the slow corner, the pair
-# 0.35 ns, and a stage halfway would cost 0.3 ns of insertion delay.
+# One inverter at the pin drives the run of about 2 mm to the root at the
+# centre, and the root drives the gates. Each net has about 0.3 pF, where a
+# single driver for both left 0.58 ns of transition at the slow corner.
 set trunk_step_um   2500.0
+
+# Trunk wire for estimates, double width on met3 and met4. The capacitance
+# is that of the extracted trunk of the first routed run (0.29 pF on a
+# 1.8 mm half spine), about twice what the technology LEF gives.
+set trunk_ohm_per_um 0.078
+set trunk_ff_per_um  0.16
 
 # Leaf transition at the typical corner must stay under 0.15 ns for
 # sign-off, and the worst leaf reaches 0.12 ns on a clkbuf_16.
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers     {sky130_fd_sc_hd__clkbuf_16}
 
-# The tree builder splits any group of over 15 loads below its root buffer,
-# which would add a level under some taps and not under others.
-set tap_loads       15
+# Below each tap the tree builder adds its root buffer and splits the group
+# in halves of at most 15 loads, so a tap of up to 30 loads gets exactly
+# two levels, the same under every tap.
+set tap_loads       30
 set macro_stages    2
 
-# Early taps are padded with trunk buffers of about 0.25 ns each, the delay
-# of a lightly loaded clkbuf_16 at the slow corner with the aging derate.
-set pad_step_ns     0.25
+# A branch driver with more taps than this, spread over a quarter of the
+# core, passes 0.5 ns of transition at the slow corner.
+set branch_taps     4
+
+# The gates stand in a bank around the root. At the centre of their own
+# loads they stood up to 0.7 mm from it, and the root drove 0.39 pF, which
+# cost every path 0.25 ns at the slow corner.
+set bank_pitch_um   60.0
+
+# Early taps are padded with trunk buffers of 0.22 ns each, the delay of a
+# clkbuf_16 behind a tap at the slow corner with the aging derate.
+set pad_step_ns     0.22
 
 # ---------------------------------------------------------------------------
 # Timing repair after the tree

@@ -82,6 +82,13 @@ proc define_corner_scenes {roles} {
     }
 }
 
+# Signal wire as the earlier stages estimate it, and the trunk's own wire
+# for clock nets.
+proc set_estimate_rc {} {
+    set_wire_rc -signal -layer met2
+    set_wire_rc -clock -resistance [expr {$::trunk_ohm_per_um / 1000.0}] -capacitance [expr {$::trunk_ff_per_um / 1000.0}]
+}
+
 proc use_scene {role} {
     sta::set_cmd_scene [sta::find_scene $role]
 }
@@ -240,12 +247,17 @@ proc write_stage_report {stage} {
     set counts [dict create u_chan_i 0 u_chan_q 0 "top level" 0 "added by the flow" 0]
     set taps 0
     set macros 0
+    set fills 0
     set cell_area 0.0
     set tap_area 0.0
     set macro_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[info exists ::fill_masters] && [$master getName] in $::fill_masters} {
+            incr fills
+            continue
+        }
         if {[$master isBlock]} {
             incr macros
             set macro_area [expr {$macro_area + $area}]
@@ -271,6 +283,7 @@ proc write_stage_report {stage} {
     puts $file [format "  %-34s %12d" total $cells]
     puts $file [format "  %-34s %12d" taps $taps]
     puts $file [format "  %-34s %12d" macros $macros]
+    if {$fills} { puts $file [format "  %-34s %12d" "fill and decap (not counted)" $fills] }
     puts $file "\nArea"
     puts $file [format "  %-34s %12.0f" "core (um2)" $core_area]
     puts $file [format "  %-34s %12.0f" "standard cells (um2)" $cell_area]
@@ -326,7 +339,8 @@ proc fill_count {} {
 # technology file. Its LEF paths would count from the DEF's folder, and a
 # LEF that is not found costs the vias with a warning only, so the copy
 # names every LEF by its full path. Pins of the block and of the LEFs go to
-# the pin purpose (datatype 16) of their layer, where sign-off reads them.
+# the pin purpose (datatype 16) of their layer, where sign-off reads them,
+# and the soft placement blockages stay out of the GDS.
 proc write_layout_technology {file} {
     set platform $::env(FLOW_HOME)/platforms/sky130hd
     set channel [open $platform/sky130hd.lyt r]
@@ -337,7 +351,8 @@ proc write_layout_technology {file} {
     foreach {pattern replacement} [list \
         {<lef-files>[^<]*</lef-files>} $entries \
         {<base-path>[^<]*</base-path>} <base-path>$platform</base-path> \
-        {<produce-pins>true</produce-pins>} "<produce-pins>true</produce-pins><pins-suffix-string>.pin</pins-suffix-string><pins-datatype-string>16</pins-datatype-string><lef_pins-suffix-string>.pin</lef_pins-suffix-string><lef_pins-datatype-string>16</lef_pins-datatype-string>"] {
+        {<produce-pins>true</produce-pins>} "<produce-pins>true</produce-pins><pins-suffix-string>.pin</pins-suffix-string><pins-datatype-string>16</pins-datatype-string><lef_pins-suffix-string>.pin</lef_pins-suffix-string><lef_pins-datatype-string>16</lef_pins-datatype-string>" \
+        {<produce-placement-blockages>true</produce-placement-blockages>} <produce-placement-blockages>false</produce-placement-blockages>] {
         if {![regsub $pattern $text $replacement text]} { error "layout technology: no match for $pattern in $platform/sky130hd.lyt" }
     }
     set channel [open $file w]

@@ -40,8 +40,7 @@ proc fail {message} {
 # Clock network
 # ---------------------------------------------------------------------------
 # From the port through buffers, inverters and clock gates. Every other
-# load is a clock pin of a register or a macro. A buffer without an output
-# net is a dummy load of the tree builder.
+# load is a clock pin of a register or a macro, except the antenna diodes.
 proc is_clock_cell {inst} {
     return [regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|buf|inv|clkdlybuf|dlygate|s?dlclkp)} [[$inst getMaster] getName]]
 }
@@ -69,6 +68,7 @@ proc clock_network {port} {
                 }
                 continue
             }
+            if {[string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]} continue
             lappend sinks $iterm
             if {!$driven_by_tree} { lappend bare $iterm }
         }
@@ -103,8 +103,7 @@ proc measure_corner {role} {
         read_spef $spef
         set parasitics "extracted, [file tail [dict get $::extraction_rules $role]]"
     } else {
-        set_wire_rc -signal -layer met2
-        set_wire_rc -clock  -layer met4
+        set_estimate_rc
         estimate_parasitics -placement
         set parasitics "estimated from placement"
     }
@@ -115,7 +114,12 @@ proc measure_corner {role} {
     set ::clock_tree_built 1
     read_sdc_at func $corner
     trace remove execution set_timing_derate enter record_derate
-    if {$routed} { read_spef $spef } else { estimate_parasitics -placement }
+    if {$routed} {
+        read_spef $spef
+        file delete $spef
+    } else {
+        estimate_parasitics -placement
+    }
 
     foreach clock [all_clocks] {
         if {![$clock is_propagated]} { error "clock [get_name $clock] is ideal" }

@@ -7,9 +7,10 @@ source $flow_dir/clock_trunk.tcl
 set trunk_layers {met3 met4}
 set width_factor 2
 
-# A shape on a lower layer that lies within this reach of one of the net's
-# pins belongs to the via stack down to that pin.
-set access_reach_um 1.0
+# A shape below the trunk's width or layers that lies within this reach of
+# one of the net's pins belongs to the access to that pin: the via stack
+# down to a cell's pin, or the router's single-width stub at a macro pin.
+set access_reach_um 4.0
 
 set database $build_dir/final.odb
 if {[info exists ::env(TRUNK_DB)]} { set database $::env(TRUNK_DB) }
@@ -67,14 +68,8 @@ proc wire_segments {wire} {
                 set layer [$decoder getLayer]
             } \
             $::odb::dbWireDecoder_RECT {
-                lassign [$decoder getRect] x0 y0 x1 y1
+                # A patch at the last point, which adds no length.
                 set layer [$decoder getLayer]
-                set width [expr {min(abs($x1 - $x0), abs($y1 - $y0))}]
-                set length [expr {max(abs($x1 - $x0), abs($y1 - $y0))}]
-                lappend segments [list [$layer getName] $width $length [expr {$last eq "" ? 0 : [lindex $last 0]} + $x0] \
-                                      [expr {$last eq "" ? 0 : [lindex $last 1]} + $y0] \
-                                      [expr {$last eq "" ? 0 : [lindex $last 0]} + $x1] \
-                                      [expr {$last eq "" ? 0 : [lindex $last 1]} + $y1]]
             }
     }
     return $segments
@@ -149,16 +144,14 @@ foreach net $nets {
     set access 0
     foreach segment [wire_segments $wire] {
         lassign $segment layer width length
-        if {$layer in $trunk_layers} {
+        if {$length == 0} continue
+        if {$layer in $trunk_layers && $width >= [dict get $expected $layer]} {
             dict incr by_layer "$layer [format %.2f [um $width]]" $length
-            if {$width < [dict get $expected $layer]} {
-                lappend failures "$name: [format %.1f [um $length]] um on $layer at [format %.2f [um $width]] um"
-            }
-        } elseif {$layer ni {met5} && [near_pin $segment $boxes $reach]} {
+        } elseif {$layer ne "met5" && [near_pin $segment $boxes $reach]} {
             incr access $length
         } else {
             dict incr by_layer "$layer [format %.2f [um $width]]" $length
-            lappend failures "$name: [format %.1f [um $length]] um on $layer"
+            lappend failures "$name: [format %.1f [um $length]] um on $layer at [format %.2f [um $width]] um"
         }
     }
     set parts {}
@@ -180,7 +173,7 @@ foreach channel [list stdout $file] {
     puts $channel ""
     puts $channel [format "  %-34s %12d" "trunk nets" [llength $nets]]
     dict for {key length} $totals { puts $channel [format "  %-34s %12.1f" "total on $key um" [um $length]] }
-    puts $channel [format "  %-34s %12.1f" "via stacks to pins, lower layers" [um $access_total]]
+    puts $channel [format "  %-34s %12.1f" "pin access within reach, um" [um $access_total]]
     foreach name $trunk_layers { puts $channel [format "  %-34s %12.2f" "required width on $name" [um [dict get $expected $name]]] }
     puts $channel ""
     foreach failure [lrange $failures 0 49] { puts $channel "  fails: $failure" }
