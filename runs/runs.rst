@@ -59,3 +59,14 @@ and macros. A dash marks a figure that the stage does not give.
      - 62,318
      - 47.75%
      - 003_first_full_pass.rst
+   * - 004
+     - b5bbbf9
+     - global route (detailed route not finished)
+     - -0.078
+     - -0.286
+     - +0.054
+     - 0
+     - \-
+     - 59,508
+     - 47.42%
+     - this table only; global-route parasitics, not signed off
