@@ -61,12 +61,12 @@ and macros. A dash marks a figure that the stage does not give.
      - 003_first_full_pass.rst
    * - 004
      - b5bbbf9
-     - global route (detailed route not finished)
-     - -0.078
+     - routed, GDS (own checks only, no sign-off run)
+     - -0.078 at global route
      - -0.286
      - +0.054
      - 0
-     - \-
-     - 59,508
-     - 47.42%
-     - this table only; global-route parasitics, not signed off
+     - 0
+     - 62,027
+     - 47.59%
+     - 004_second_tree.rst
