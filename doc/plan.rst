@@ -527,6 +527,21 @@ typical-only SRAM views, a setup uncertainty of 0.4 ns and a hold
 uncertainty of 0.05 ns. One grade set-up script applies these settings in
 the flow, in the constraints and in the hand-off.
 
+The SRAMs have only typical Liberty views, and their address and mask
+tables stop at 0.04 ns of input slew, which is also the views' own limit
+and which no sky130hd driver meets. Every arc into a macro is therefore
+extrapolated, and timing into and out of the macros is an estimate. To
+keep the extrapolation bounded, the grade replaces that limit with 0.25 ns
+in the flow's run-time copy of each view, because the timer takes no
+pin-level limit from an SDC. At the slow corner a ``buf_4`` drives an
+address pin through 200 um of met2 and met3 at about 0.2 ns, so 0.25 ns
+is met with at most one buffer a pin. The macros' setup and hold tables do
+not vary with slew within their range, so the model adds nothing for the
+extra 0.21 ns. An input flop's setup time grows by roughly half of its
+input slew, about 0.1 ns here, and that error is left in the estimate.
+Sign-off reads the kit's views
+and holds the same pins to the constraints' 1.0 ns data limit.
+
 The paths below are designed for at placement.
 
 =====================================  ===================================================
@@ -563,6 +578,10 @@ CAL_STAGES  Synthesized cells  Placed cells
 4           56,653             57,571
 5           58,250
 ==========  =================  ============
+
+The specification's size limit is a ceiling of 74,000 cells, twice the
+first estimate of 37,000, because synthesis settings alone move the count
+by about half. The corrected plan lies under it.
 
 Each channel holds about 26,700 cells. The largest units are the
 correction pipeline and the update engine, each with its multipliers and

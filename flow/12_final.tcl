@@ -39,6 +39,7 @@ estimate_parasitics -placement
 write_stage_report 12_final
 write_corner_report 12_final $final_roles
 set report [open $report_dir/12_final.txt a]
+puts $report "\nThe timing above uses parasitics estimated from placement, not extracted."
 puts $report "\nFill"
 puts $report [format "  %-34s %12d" "fill and decap cells" [fill_count]]
 close $report

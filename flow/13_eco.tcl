@@ -10,32 +10,38 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------------------
 # Corners and parasitics
 # ---------------------------------------------------------------------------
-# Sign-off's extracted parasitics where a run has left them, else estimates
-# from placement.
+# Sign-off's extracted parasitics where a run has left them, else our own
+# extraction with the same rules. Estimates from placement will not do: in
+# an incremental global route the resizer refuses them (EST-0104).
 set spef_dir build/signoff/$design_top/parasitics
 if {[info exists ::env(ECO_SPEF_DIR)]} { set spef_dir $::env(ECO_SPEF_DIR) }
 define_corner_scenes $repair_roles
 set_estimate_rc
-set spef_files {}
+set spef_files [dict create]
+set sources {}
 foreach role $repair_roles {
     set file $spef_dir/[role_corner $role].spef
-    if {[file exists $file]} { dict set spef_files $role $file }
+    if {![file exists $file]} {
+        if {![llength $sources]} { define_process_corner -ext_model_index 0 eco }
+        extract_parasitics -ext_model_file [dict get $extraction_rules $role]
+        set file $build_dir/13_eco.[role_corner $role].spef
+        write_spef $file
+    }
+    dict set spef_files $role $file
+    lappend sources [file tail $file]
 }
 proc load_parasitics {} {
-    if {[dict size $::spef_files] == [llength $::repair_roles]} {
-        dict for {role file} $::spef_files { read_spef -corner $role $file }
-    } else {
-        estimate_parasitics -placement
-    }
+    dict for {role file} $::spef_files { read_spef -corner $role $file }
 }
 load_parasitics
 set ::clock_tree_built 1
 read_corner_constraints func $repair_roles
 load_parasitics
-set parasitics [expr {[dict size $spef_files] == [llength $repair_roles] ? "extracted, $spef_dir" : "estimated from placement"}]
+set parasitics "extracted, [join $sources {, }]"
 stage_log "parasitics $parasitics"
 set_dont_use [get_lib_cells [lmap pattern $repair_dont_use { string cat */ $pattern }]]
 set_placement_padding -masters $tie_cell -left 1 -right 1
+clock_trunk::protect
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set before [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
@@ -111,13 +117,20 @@ stage_log "ECO: [dict size $touched] nets to route again"
 # ---------------------------------------------------------------------------
 set violations 0
 set antenna_rounds 0
+# The trunk's guides below met3 move up as in 11_drt, and its rule is off
+# while diodes go in.
+proc route_again {} {
+    clock_trunk::lift_guides [split $::clock_layers -]
+    detailed_route -output_drc $::report_dir/13_eco.drc.rpt -verbose 1
+    return [drt::detailed_route_num_drvs]
+}
 if {[dict size $touched]} {
-    detailed_route -output_drc $report_dir/13_eco.drc.rpt -verbose 1
-    set violations [drt::detailed_route_num_drvs]
+    set violations [route_again]
     while {[check_antennas -report_file $report_dir/13_eco.antenna.rpt] > 0 && $antenna_rounds < 3} {
+        foreach net [clock_trunk::nets] { $net setNonDefaultRule NULL }
         repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
-        detailed_route -output_drc $report_dir/13_eco.drc.rpt -verbose 1
-        set violations [drt::detailed_route_num_drvs]
+        clock_trunk::apply_rule
+        set violations [route_again]
         incr antenna_rounds
     }
 }

@@ -8,8 +8,7 @@ check_constraints
 release_test_pins
 
 set block [ord::get_db_block]
-set_wire_rc -signal -layer met2
-set_wire_rc -clock  -layer met4
+set_estimate_rc
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__clkdlybuf4s*}]
 
 # A fanout limit makes repair build trees for the scan enable and the reset

@@ -6,8 +6,7 @@ open_checkpoint 6_gplace
 read_constraints func
 check_constraints
 release_test_pins
-set_wire_rc -signal -layer met2
-set_wire_rc -clock  -layer met4
+set_estimate_rc
 
 # ---------------------------------------------------------------------------
 # Legalization

@@ -6,8 +6,7 @@ open_checkpoint 7_dplace
 read_constraints func
 check_constraints
 release_test_pins
-set_wire_rc -signal -layer met2
-set_wire_rc -clock  -layer met4
+set_estimate_rc
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

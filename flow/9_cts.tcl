@@ -57,6 +57,7 @@ foreach round {1 2} {
 
 grade::define_trunk_rule
 clock_trunk::apply_rule
+clock_trunk::protect
 
 # ---------------------------------------------------------------------------
 # Repair at the slow and fast corners

@@ -385,6 +385,12 @@ proc clock_trunk::fix {} {
     foreach inst [concat [buffers] [gates]] { $inst setPlacementStatus FIRM }
 }
 
+# Repair must not resize or remove a trunk cell, which would undo the
+# balance.
+proc clock_trunk::protect {} {
+    foreach inst [concat [buffers] [gates]] { $inst setDoNotTouch 1 }
+}
+
 # ---------------------------------------------------------------------------
 # Balance
 # ---------------------------------------------------------------------------
@@ -447,11 +453,12 @@ proc clock_trunk::tap_spread {} {
 # Guides
 # ---------------------------------------------------------------------------
 # The global router leaves stretches of the trunk on met1 and met2, even
-# though the block's clock layers are met3 and met4. Every wire guide of a
-# trunk net below met3 that is longer than a gcell moves to met3 and met4,
-# so that the detailed router keeps the trunk there. Its two end gcells
-# keep the old layer and get a via guide up to each new layer, so that the
-# route still joins the pins' guides. Returns the number of guides moved.
+# though the block's clock layers are met3 and met4, and joins pins that
+# share a gcell there too. Every wire guide of a trunk net below met3 moves
+# to met3 and met4, so that the detailed router keeps the trunk there. Its
+# end gcells keep the old layer and get a via guide up to each new layer,
+# so that the route still joins the pins' guides. Returns the number of
+# guides moved.
 proc clock_trunk::lift_guides {layers} {
     set tech [[ord::get_db] getTech]
     set by_level [dict create]
@@ -471,9 +478,10 @@ proc clock_trunk::lift_guides {layers} {
             if {[[$guide getViaLayer] getName] ne [$layer getName]} continue
             set box [$guide getBox]
             set side [expr {min([$box dx], [$box dy])}]
-            if {max([$box dx], [$box dy]) <= $side} continue
             lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] lx ly ux uy
-            if {[$box dx] > [$box dy]} {
+            if {[$box dx] == [$box dy]} {
+                set ends [list $box]
+            } elseif {[$box dx] > [$box dy]} {
                 set ends [list [odb::new_Rect $lx $ly [expr {$lx + $side}] $uy] [odb::new_Rect [expr {$ux - $side}] $ly $ux $uy]]
             } else {
                 set ends [list [odb::new_Rect $lx $ly $ux [expr {$ly + $side}]] [odb::new_Rect $lx [expr {$uy - $side}] $ux $uy]]

@@ -131,13 +131,13 @@ if {[info exists ::env(ROUTE_THREADS)]} { set stage_threads $::env(ROUTE_THREADS
 set trunk_step_um   2500.0
 
 # Trunk wire for estimates, double width on met3 and met4. The capacitance
-# is that of the extracted trunk of the first routed run (0.29 pF on a
-# 1.8 mm half spine), about twice what the technology LEF gives.
+# is that of an extracted half spine of an earlier routed run (0.29 pF on
+# 1.8 mm), about twice what the technology LEF gives.
 set trunk_ohm_per_um 0.078
 set trunk_ff_per_um  0.16
 
 # Leaf transition at the typical corner must stay under 0.15 ns for
-# sign-off, and the worst leaf reaches 0.12 ns on a clkbuf_16.
+# sign-off, so the tree builder's levels are clkbuf_16 too.
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers     {sky130_fd_sc_hd__clkbuf_16}
 
@@ -167,6 +167,29 @@ set repair_roles    {slow fast}
 set repair_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}
 set setup_margin_ns 0.0
 set hold_margin_ns  0.05
+
+# ---------------------------------------------------------------------------
+# Wire estimates
+# ---------------------------------------------------------------------------
+# Fitted by scripts/calibrate_rc.py to run 004's routed DEF and its
+# max-calibre extraction (40,187 nets). Values are ohm and fF per um; the
+# signal figure is the mean over all routed wire, vias included.
+set layer_rc [dict create \
+    met1 {1.667 0.1442} \
+    met2 {1.629 0.1594} \
+    met3 {0.182 0.1935} \
+    met4 {0.193 0.1643}]
+set via_layers {mcon via via2 via3}
+set via_ohm    6.64
+set signal_rc  {2.281 0.1887}
+
+# ---------------------------------------------------------------------------
+# Extraction
+# ---------------------------------------------------------------------------
+set extraction_rules [dict create \
+    slow    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    typical $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+    fast    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
 
 # ---------------------------------------------------------------------------
 # Routing and fill

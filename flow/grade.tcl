@@ -9,6 +9,7 @@ namespace eval grade {
     variable data_slew_ns   1.0
     variable clock_slew_ns  0.5
     variable sram_pattern   sky130_sram_*
+    variable sram_slew_ns   0.25
 }
 
 # ---------------------------------------------------------------------------
@@ -77,13 +78,17 @@ proc grade::define_trunk_rule {{name clock_trunk}} {
 # ---------------------------------------------------------------------------
 # Run-time SRAM views
 # ---------------------------------------------------------------------------
-# The Liberty copy drops the 0.04 ns slew limit of the address and mask pins,
-# which no driver meets at the slow corner. The SDC's limits still bind them.
+# The address and mask pins' tables end at 0.04 ns of input slew, which is
+# also their limit and which no driver meets at the slow corner. The Liberty
+# copy raises the limit to sram_slew_ns, so that repair keeps these pins
+# within a short extrapolation of the tables. STA takes no pin limit from
+# an SDC (STA-0100), so the copy carries it.
 proc grade::write_sram_lib {source target} {
+    variable sram_slew_ns
     set in [open $source r]
     set text [read $in]
     close $in
-    set count [regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} $text {} text]
+    set count [regsub -all -line {^(\s*max_transition\s*:\s*)0\.04(\s*;)} $text "\\1$sram_slew_ns\\2" text]
     if {$count == 0} { error "grade: no 0.04 ns limit found in $source" }
     set out [open $target w]
     puts -nonewline $out $text
@@ -117,13 +122,14 @@ proc grade::write_sram_lef {source target} {
 }
 
 proc grade::write_views {kit_dir target_dir masters} {
+    variable sram_slew_ns
     file mkdir $target_dir
     foreach master $masters {
         set libs [glob -nocomplain $kit_dir/lib/${master}_TT_*.lib]
         if {[llength $libs] != 1} { error "grade: expected one typical Liberty view of $master, found [llength $libs]" }
         set limits [write_sram_lib [lindex $libs 0] $target_dir/$master.lib]
         set inputs [write_sram_lef $kit_dir/lef/$master.lef $target_dir/$master.lef]
-        puts "grade: $master: $limits slew limits removed, $inputs input pins given a gate area"
+        puts "grade: $master: $limits slew limits raised to $sram_slew_ns ns, $inputs input pins given a gate area"
     }
 }
 

@@ -82,10 +82,18 @@ proc define_corner_scenes {roles} {
     }
 }
 
-# Signal wire as the earlier stages estimate it, and the trunk's own wire
-# for clock nets.
+# Wire RC fitted to an extracted routed run: per layer for global-route
+# estimates, their mean for placement estimates, and the trunk's own wire
+# for clock nets. The technology LEF's values give about half the
+# extracted capacitance.
 proc set_estimate_rc {} {
-    set_wire_rc -signal -layer met2
+    dict for {layer values} $::layer_rc {
+        lassign $values ohm_per_um ff_per_um
+        set_layer_rc -layer $layer -resistance [expr {$ohm_per_um / 1000.0}] -capacitance [expr {$ff_per_um / 1000.0}]
+    }
+    foreach via $::via_layers { set_layer_rc -via $via -resistance [expr {$::via_ohm / 1000.0}] }
+    lassign $::signal_rc ohm_per_um ff_per_um
+    set_wire_rc -signal -resistance [expr {$ohm_per_um / 1000.0}] -capacitance [expr {$ff_per_um / 1000.0}]
     set_wire_rc -clock -resistance [expr {$::trunk_ohm_per_um / 1000.0}] -capacitance [expr {$::trunk_ff_per_um / 1000.0}]
 }
 

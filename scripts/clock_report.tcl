@@ -26,10 +26,6 @@ set_thread_count $corner_threads
 set database $build_dir/final.odb
 if {[info exists ::env(CLOCK_DB)]} { set database $::env(CLOCK_DB) }
 if {[info exists ::env(CLOCK_SDC_DIR)]} { set sdc_dir [file normalize $::env(CLOCK_SDC_DIR)] }
-set extraction_rules [dict create \
-    slow    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
-    typical $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
-    fast    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
 
 proc fail {message} {
     puts "CLOCK FAIL: $message"

@@ -8,8 +8,7 @@ set checkpoint 7_dplace
 if {[info exists ::env(FLOW_DB)]} { set checkpoint $::env(FLOW_DB) }
 open_checkpoint $checkpoint
 read_constraints func
-set_wire_rc -signal -layer met2
-set_wire_rc -clock  -layer met4
+set_estimate_rc
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------

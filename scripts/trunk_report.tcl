@@ -125,6 +125,10 @@ if {[llength [clock_trunk::buffers]] == 0} { fail "no trunk buffer found: the da
 
 set reach [ord::microns_to_dbu $access_reach_um]
 set failures {}
+set rule_failures {}
+set unrouted 0
+set stray_length 0
+set stray_count 0
 set totals [dict create]
 set access_total 0
 set lines {}
@@ -132,10 +136,11 @@ foreach net $nets {
     set name [$net getName]
     set rule [$net getNonDefaultRule]
     set rule_name [expr {$rule eq "NULL" ? "none" : [$rule getName]}]
-    if {$rule_name ne $clock_trunk::rule} { lappend failures "$name: rule $rule_name" }
+    if {$rule_name ne $clock_trunk::rule} { lappend rule_failures "$name: rule $rule_name" }
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        lappend failures "$name: not routed"
+        lappend rule_failures "$name: not routed"
+        incr unrouted
         lappend lines [format "  %-60s %-14s %s" $name $rule_name "not routed"]
         continue
     }
@@ -152,6 +157,8 @@ foreach net $nets {
         } else {
             dict incr by_layer "$layer [format %.2f [um $width]]" $length
             lappend failures "$name: [format %.1f [um $length]] um on $layer at [format %.2f [um $width]] um"
+            incr stray_length $length
+            incr stray_count
         }
     }
     set parts {}
@@ -175,7 +182,12 @@ foreach channel [list stdout $file] {
     dict for {key length} $totals { puts $channel [format "  %-34s %12.1f" "total on $key um" [um $length]] }
     puts $channel [format "  %-34s %12.1f" "pin access within reach, um" [um $access_total]]
     foreach name $trunk_layers { puts $channel [format "  %-34s %12.2f" "required width on $name" [um [dict get $expected $name]]] }
+    puts $channel [format "  %-34s %12d" "nets without the rule" [expr {[llength $rule_failures] - $unrouted}]]
+    puts $channel [format "  %-34s %12d" "nets not routed" $unrouted]
+    puts $channel [format "  %-34s %12.1f" "wire off the rule, um" [um $stray_length]]
+    puts $channel [format "  %-34s %12d" "pieces of wire off the rule" $stray_count]
     puts $channel ""
+    set failures [concat $rule_failures $failures]
     foreach failure [lrange $failures 0 49] { puts $channel "  fails: $failure" }
     if {[llength $failures] > 50} { puts $channel "  fails: [expr {[llength $failures] - 50}] more" }
     puts $channel [expr {[llength $failures] ? "TRUNK FAIL" : "TRUNK PASS"}]

@@ -88,3 +88,11 @@ max    = 4096
 [[goal]]
 figure = "bench_latency_cycles"          # raw code to corrected output
 max    = 11
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ---------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"                  # die 2,439.38 x 1,632.00 um, core 3:2 at 46%
+min    = 3981000
+max    = 3981100

@@ -46,6 +46,14 @@ lef  = "build/katowice_cal/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef  = "build/katowice_cal/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# The SRAMs' Liberty tables end at 0.04 ns of input slew on the address and
+# mask pins, and no cell drives that. The grade holds these pins to 0.25 ns
+# instead, so timing into the macros is an estimate.
+[[timing.macro_pin]]
+name   = ["u_chan_*.u_capture.u_sram/addr0*", "u_chan_*.u_capture.u_sram/addr1*", "u_chan_*.u_capture.u_sram/wmask0*",
+          "u_chan_*.u_acc_*.u_sram/addr0*", "u_chan_*.u_acc_*.u_sram/addr1*", "u_chan_*.u_acc_*.u_sram/wmask0*"]
+reason = "the kit's 0.04 ns slew limit is below what any sky130hd driver gives; the grade's 0.25 ns limit binds instead"
+
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
