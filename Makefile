@@ -23,6 +23,8 @@ all: gds
 #   eco               ECO on the routed database (13_eco.odb, 13_eco.gds)
 #   clock-report      clk insertion delay, skew and transition on CLOCK_DB
 #   trunk-report      trunk wiring by layer and width on TRUNK_DB
+#   rc-check          global-route estimates against extraction on the worst
+#                     paths (10_grt.odb and 11_drt.odb)
 #   check-floorplan   floorplan targets on FLOORPLAN_DB (default 7_dplace.odb)
 #   flow-clean        remove the flow's build folder
 #
@@ -130,7 +132,7 @@ route:     $(FLOW_BUILD)/11_drt.odb
 final:     $(FLOW_BUILD)/final.odb
 gds:       $(FLOW_BUILD)/final.gds
 eco:       $(FLOW_BUILD)/13_eco.odb
-.PHONY: cts grt route final gds eco clock-report trunk-report
+.PHONY: cts grt route final gds eco clock-report trunk-report rc-check
 
 $(FLOW_STAMPS)/9_cts: flow/9_cts.tcl $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/$(CTS_FROM).odb FORCE
 	$(flow_stamp)
@@ -165,6 +167,10 @@ clock-report:
 
 trunk-report:
 	TRUNK_DB=$(TRUNK_DB) openroad -no_init -exit -threads 1 scripts/trunk_report.tcl
+
+rc-check:
+	RC_STEP=estimate $(OPENROAD) scripts/rc_check.tcl
+	RC_STEP=extract $(OPENROAD) scripts/rc_check.tcl
 
 check-floorplan:
 	FLOORPLAN_DB=$(FLOORPLAN_DB) $(OPENROAD) scripts/check_floorplan.tcl

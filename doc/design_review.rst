@@ -203,3 +203,88 @@ against the specification as it now stands.
      - The Farrow unit copies the skew when it takes a reference, and the
        commit rule for references is exact (plan 4.3, 4.7)
      - ``commit_edge``
+
+3 Review of the routed runs
+===========================
+
+Runs 003 and 004 were read against the specification's targets after
+routing. The findings below concern the flow and the physical design, not
+the function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 26 8 24 16
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 20
+     - The ECO repaired against placement estimates and was outside the
+       chain that makes the GDS
+     - A clean build has no sign-off parasitics, so run 003's repair saw
+       estimates and sign-off measured -3.536 ns; the ECO's database was
+       never signed off
+     - serious
+     - The flow extracts its own parasitics (max RC at ss, min RC at ff,
+       the sign-off rule files), the ECO repairs against them, and it
+       sits between detailed routing and fill
+     - ``make signoff`` log of the release run
+   * - 21
+     - Stage wire estimates were about half of the extracted capacitance
+     - Run 004: extracted wire capacitance about twice the technology
+       LEF's met2 value, so placement, tree and global-route repair all
+       sized for the wrong loads
+     - serious
+     - Per-layer RC fitted to an extracted routed run
+       (``scripts/calibrate_rc.py``) in every stage's estimate
+     - ``make rc-check`` in the run record
+   * - 22
+     - The reset bypass in shift mode was not timed or buffered as a tree
+     - Run 003: rst_n through the test-mode bypass onto 1,044
+       asynchronous pins, recovery -9.82 ns in ``shift``
+     - serious
+     - One buffered reset tree behind the bypass, placed by script, and
+       repair in both modes
+     - sign-off ``slack`` in ``shift``
+   * - 23
+     - Clock gates far from their loads force long leaf branches
+     - Run 004: 3.927 ns insertion, 0.611 ns skew and 0.708 ns transition
+       on branches from the central gates to the west edge
+     - serious
+     - Gates placed at their loads, split by region where the loads are
+       spread, fed by a balanced trunk (plan 8.1)
+     - own clock report, sign-off ``clocks``
+   * - 24
+     - Trunk wire on met1 and met2
+     - Run 004: 6.25 mm of trunk wire in 1,116 short pieces on met1 and
+       met2, and the trunk report exempted 4 um around every pin
+     - serious
+     - The trunk is routed by script on met3 and met4 before signal
+       routing, and the report exempts only the via stack at a pin
+     - own trunk report, its planted met2 fault
+   * - 25
+     - Every arc into an SRAM is extrapolated beyond its table
+     - The run-time views dropped the 0.04 ns address and mask slew limit,
+       so any slew was accepted
+     - minor
+     - A 0.25 ns limit in the run-time views, derived in plan 9; macro
+       timing is stated as an estimate
+     - sign-off ``electrical``
+   * - 26
+     - A surviving mutant rests on an undecided proof
+     - Mutant 92 (``u_chan_i.u_farrow.lane1_value``), proof undecided
+       after 360 s
+     - minor
+     - A test that shows it, or a completed proof; until then it is
+       listed as surviving with no completed proof (plan 11.2)
+     - sign-off ``mutants``
+   * - 27
+     - The pending list held a row with no miss
+     - ``locked_cells`` recorded the specification's 74,000-cell ceiling
+       as a miss
+     - minor
+     - Row removed; the ceiling is stated in plan 10
+     - ``signoff/pending``

@@ -29,12 +29,64 @@ proc congestion_rows {text} {
     return $rows
 }
 
+# The gcell row that holds an SRAM's pin edge has almost no vertical
+# capacity, because the macro's obstruction blocks every track in it, so a
+# pin there counts as overflow that no rip-up can remove, and the router
+# then loops, dropping trunk rules (GRT-0273). Overflow is accepted only in
+# gcells next to a macro and only on nets with a macro pin; the detailed
+# router reaches those pins directly. Anything else stops the stage.
+proc macro_pin_overflow_only {report_file} {
+    set block [ord::get_db_block]
+    set gcell [ord::microns_to_dbu 6.9]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $gcell}] [expr {[$box yMin] - $gcell}] [expr {[$box xMax] + $gcell}] [expr {[$box yMax] + $gcell}]]
+    }
+    set count 0
+    set in [open $report_file r]
+    set sources {}
+    while {[gets $in line] >= 0} {
+        if {[regexp {srcs:(.*)} $line -> text]} { set sources [regexp -all -inline {[^\s]+} [regsub -all {net:} $text {}]] }
+        if {[regexp {overflow:(\d+)} $line -> overflow]} continue
+        if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} continue
+        lassign [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }] x0 y0 x1 y1
+        set near 0
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} { set near 1 }
+        }
+        if {!$near} { close $in; error "global route overflows away from the macros at ($x0 $y0) on [join $sources]" }
+        set on_macro 0
+        foreach name $sources {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { close $in; error "overflow report names an unknown net $name" }
+            foreach iterm [$net getITerms] { if {[[[$iterm getInst] getMaster] isBlock]} { set on_macro 1 } }
+        }
+        if {!$on_macro} { close $in; error "global route overflows on [join $sources], none with a macro pin" }
+        incr count $overflow
+    }
+    close $in
+    return $count
+}
+
+set grt_congestion_iterations 50
 proc route_globally {name args} {
-    set command [list global_route -congestion_report_file $::report_dir/$name.congestion.rpt -verbose {*}$args]
+    set report_file $::report_dir/$name.congestion.rpt
+    file delete $report_file
+    set command [list global_route -congestion_report_file $report_file -allow_congestion \
+        -congestion_iterations $::grt_congestion_iterations -verbose {*}$args]
     if {[catch {tee -variable text $command} message]} {
         write_db $::build_dir/${name}_failed.odb
-        error "global route overflows, see $::report_dir/$name.congestion.rpt and ${name}_failed.odb: $message"
+        error "global route failed, see $report_file and ${name}_failed.odb: $message"
     }
+    set total 0
+    foreach row [congestion_rows $text] { if {[lindex $row 0] eq "Total"} { set total [lindex $row 4] } }
+    set listed 0
+    if {[file exists $report_file]} { set listed [macro_pin_overflow_only $report_file] }
+    if {$listed != $total} { error "global route: $total overflow in all, $listed of it at macro pins" }
+    stage_log "$name: overflow $total, all at macro pins"
     return $text
 }
 
@@ -43,6 +95,11 @@ proc route_globally {name args} {
 # ---------------------------------------------------------------------------
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+
+# With any overflow left, the router drops one trunk rule at a time
+# (GRT-0273) and starts again, through every trunk net. The trunk is routed
+# without its rule here, and the detailed router takes it again below.
+foreach net [clock_trunk::nets] { $net setNonDefaultRule NULL }
 set grt_text [route_globally 10_grt]
 estimate_parasitics -global_routing
 set before [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
@@ -89,8 +146,7 @@ check_placement -verbose
 global_connect
 check_supplies
 
-# The router drops the rule of a trunk net in a congested spot (GRT-0273),
-# and the detailed router takes it again from here.
+# The detailed router takes the trunk rule from here.
 set rule [$block findNonDefaultRule $clock_trunk::rule]
 set restored [llength [lmap net [clock_trunk::nets] { if {[$net getNonDefaultRule] eq $rule} continue; set net }]]
 clock_trunk::apply_rule

@@ -57,6 +57,9 @@ foreach round {1 2} {
 
 grade::define_trunk_rule
 clock_trunk::apply_rule
+# Cells marked do-not-touch are skipped by global_connect, so the trunk's
+# supplies are joined first.
+global_connect
 clock_trunk::protect
 
 # ---------------------------------------------------------------------------

@@ -385,10 +385,11 @@ proc clock_trunk::fix {} {
     foreach inst [concat [buffers] [gates]] { $inst setPlacementStatus FIRM }
 }
 
-# Repair must not resize or remove a trunk cell, which would undo the
-# balance.
+# Repair must not resize or remove a trunk buffer, which would undo the
+# balance. The gates stay free, since a do-not-touch gate also bars buffers
+# on its enable net (RSZ-3006).
 proc clock_trunk::protect {} {
-    foreach inst [concat [buffers] [gates]] { $inst setDoNotTouch 1 }
+    foreach inst [buffers] { $inst setDoNotTouch 1 }
 }
 
 # ---------------------------------------------------------------------------

@@ -10,7 +10,8 @@ Every run of the flow that decided something is listed below, with its
 record. Slack is at ss_100C_1v60 in the functional mode with the grade's
 derates, against ideal clocks for runs that end before the clock tree,
 and from sign-off's extracted timing for routed runs. Cells exclude taps
-and macros. A dash marks a figure that the stage does not give.
+and macros, and cell area is that of the standard cells from sign-off's
+figures where a sign-off run was made. A dash marks a figure that the stage does not give.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +25,7 @@ and macros. A dash marks a figure that the stage does not give.
      - Overflow
      - DRC
      - Cells
+     - Cell area (um2)
      - Utilization
      - Record
    * - 001
@@ -35,6 +37,7 @@ and macros. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 46,846
+     - \-
      - 46.49%
      - 001_default_abc.rst
    * - 002
@@ -46,6 +49,7 @@ and macros. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 57,571
+     - \-
      - 46.20%
      - 002_delay_abc.rst
    * - 003
@@ -57,6 +61,7 @@ and macros. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 62,318
+     - 483,522
      - 47.75%
      - 003_first_full_pass.rst
    * - 004
@@ -68,5 +73,6 @@ and macros. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 62,027
+     - \-
      - 47.59%
      - 004_second_tree.rst
