@@ -188,10 +188,12 @@ flow-clean:
 #   bench         the top-level bench through signoff
 #   model-long    the model's convergence runs (minutes, outside CI)
 #   paths         worst setup slack by path class on FLOW_DB (default 7_dplace)
+#   proof-farrow  cal_farrow against its lane1 load mutant, then the planted
+#                 lane swap, which must fail (about 8 minutes)
 #   signoff       rebuild to GDS, then the signoff command and the own checks
 #                 (scripts/signoff_all.sh; hours, outside CI)
 
-.PHONY: ci cases unit bench model-long paths signoff
+.PHONY: ci cases unit bench model-long paths proof-farrow signoff
 
 signoff:
 	bash scripts/signoff_all.sh
@@ -213,6 +215,13 @@ model-long:
 
 paths:
 	$(OPENROAD) scripts/path_classes.tcl
+
+PROOF_BUILD ?= build/proof
+
+proof-farrow:
+	sby -f --prefix $(PROOF_BUILD)/farrow_lane tests/proof/farrow_lane.sby lane1_stuck
+	sby -f --prefix $(PROOF_BUILD)/farrow_lane tests/proof/farrow_lane.sby lane1_stuck_async
+	sby -f --prefix $(PROOF_BUILD)/farrow_lane tests/proof/farrow_lane.sby lane1_swapped; test $$? -eq 2
 
 # ---------------------------------------------------------------------------
 # Scan stitching and test checks

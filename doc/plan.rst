@@ -644,11 +644,23 @@ Mutant    Change                                    Why no port shows it
                                                     access can start in that cycle. A model-check
                                                     of the bridge alone (both resets, free clock
                                                     order) proved its ports equal to the original.
-92        ``u_chan_i.u_farrow.lane1_value`` loaded  The register is read by the multiplier only in
-          in every cycle of ``finish_write``        odd cycles, each after a load in the even cycle
-                                                    before, which the mutant performs alike. Its
-                                                    extra loads are overwritten before any read.
-                                                    This rests on that argument and on simulation.
-                                                    The same proof on the Farrow module was
-                                                    undecided after 360 s.
+92        ``u_chan_i.u_farrow.lane1_value`` takes   The multiplier keeps a product made from
+          the finish value in every cycle without   this register only for the cubes of taps 0
+          a lane1 coefficient load                  and 2 and the chain issues in odd cycles. In
+                                                    the even cycle before each of these the
+                                                    original loads the register as the mutant
+                                                    does, so the mutant's other loads are
+                                                    overwritten before any kept read. A proof of
+                                                    the Farrow unit against the mutant shows
+                                                    every port equal from any reset state, by
+                                                    k-induction in 10 s and, with asynchronous
+                                                    reset and a free clock, by PDR in 370 s
+                                                    (``tests/proof/farrow_lane.sby``). Its
+                                                    product is left free, equal in both copies
+                                                    when their operands of the cycle before are,
+                                                    because with the Booth multiplier in place
+                                                    both engines were undecided after 600 s.
+                                                    Sign-off still lists it as a survivor, since
+                                                    its own proof of the whole block is
+                                                    undecided.
 ========  ========================================  ============================================

@@ -32,9 +32,38 @@ proc path_load_ff {path_end} {
         set name [get_full_name $net]
         if {$name in $seen} continue
         lappend seen $name
-        set total [expr {$total + 1e15 * [$net capacitance [sta::cmd_scene] max]]}]
+        set total [expr {$total + 1e15 * [$net capacitance [sta::cmd_scene] max]}]
     }
     return $total
+}
+
+# The technology LEF's RC, as the stages used before calibration. A saved
+# database keeps the layer RC that its stage set, so it is set again here.
+proc set_lef_rc {} {
+    set in [open $::tech_lef r]
+    set layer ""
+    set values [dict create]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^LAYER\s+(\S+)} $line -> name]} { set layer $name }
+        if {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} { set layer "" }
+        if {$layer ni {met1 met2 met3 met4 mcon via via2 via3}} continue
+        foreach {key pattern} {width {^\s*WIDTH\s+([\d.]+)\s*;} rpersq {RESISTANCE RPERSQ\s+([\d.eE+-]+)} cut {^\s*RESISTANCE\s+([\d.]+)\s*;} \
+                               area {CPERSQDIST\s+([\d.eE+-]+)} edge {EDGECAPACITANCE\s+([\d.eE+-]+)}} {
+            if {[regexp $pattern $line -> value]} { dict set values $layer $key $value }
+        }
+    }
+    close $in
+    foreach layer {met1 met2 met3 met4} {
+        if {![dict exists $values $layer edge]} { fail "no RC for $layer in $::tech_lef" }
+        set width [dict get $values $layer width]
+        set_layer_rc -layer $layer -resistance [expr {[dict get $values $layer rpersq] / $width / 1000.0}] \
+            -capacitance [expr {[dict get $values $layer area] * $width + 2.0 * [dict get $values $layer edge]}]
+    }
+    foreach via {mcon via via2 via3} {
+        if {![dict exists $values $via cut]} { fail "no cut resistance for $via in $::tech_lef" }
+        set_layer_rc -via $via -resistance [expr {[dict get $values $via cut] / 1000.0}]
+    }
+    set_wire_rc -signal -layer met2
 }
 
 proc path_figures {endpoints} {
@@ -70,8 +99,7 @@ if {$step eq "estimate"} {
     set ::clock_tree_built 1
     read_constraints func
 
-    # The technology LEF's layer RC, as the stages used before calibration
-    set_wire_rc -signal -layer met2
+    set_lef_rc
     estimate_parasitics -global_routing
     set endpoints [worst_endpoints $path_count]
     if {[llength $endpoints] < $path_count / 2} { fail "only [llength $endpoints] register endpoints found" }
