@@ -53,7 +53,7 @@ FLOW_STAMPS  = $(FLOW_BUILD)/stamps
 SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 OPENROAD     = openroad -no_init -exit -threads $(FLOW_THREADS)
 OPENROAD_PNR = openroad -no_init -exit -threads $(ROUTE_THREADS)
-FLOW_CLOCK   = flow/clock_trunk.tcl
+FLOW_CLOCK   = flow/clock_trunk.tcl flow/reset_tree.tcl
 
 # Hash the prerequisites and the settings; replace the stamp only on change.
 define flow_stamp

@@ -3,10 +3,12 @@
 # ---------------------------------------------------------------------------
 source [file join [file dirname [info script]] session.tcl]
 source $flow_dir/clock_trunk.tcl
+source $flow_dir/reset_tree.tcl
 set_thread_count $stage_threads
 
 open_checkpoint 9_cts
 define_corner_scenes $repair_roles
+reset_tree::define_shift_scenes $repair_roles
 set_estimate_rc
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -111,6 +113,7 @@ stage_log [format "after global route: setup %.3f ns, tns %.3f ns, hold %.3f ns"
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns
+reset_tree::repair 10_grt
 global_route -start_incremental
 detailed_placement
 set repair_text [route_globally 10_grt_repair -end_incremental]

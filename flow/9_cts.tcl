@@ -1,14 +1,16 @@
 # ---------------------------------------------------------------------------
-# 9_cts.tcl  --  clk trunk, leaf clusters and repair after the tree
+# 9_cts.tcl  --  clock trees and repair after them
 # ---------------------------------------------------------------------------
 source [file join [file dirname [info script]] session.tcl]
 source $flow_dir/clock_trunk.tcl
+source $flow_dir/reset_tree.tcl
 set_thread_count $stage_threads
 
 set cts_from 7_dplace
 if {[info exists ::env(CTS_FROM)]} { set cts_from $::env(CTS_FROM) }
 open_checkpoint $cts_from
 define_corner_scenes $repair_roles
+reset_tree::define_shift_scenes $repair_roles
 set_estimate_rc
 estimate_parasitics -placement
 read_corner_constraints func $repair_roles
@@ -17,23 +19,26 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
-# Trunk
+# Reset trees
 # ---------------------------------------------------------------------------
-set trunk_nets [clock_trunk::build]
-stage_log "trunk: [llength [clock_trunk::buffers]] buffers, [llength $trunk_nets] nets, [llength [clock_trunk::taps]] taps"
-detailed_placement
-clock_trunk::fix
+reset_tree::build
 
 # ---------------------------------------------------------------------------
-# Leaf clusters
+# clk tree
 # ---------------------------------------------------------------------------
-# Only the listed nets get a tree, so the trunk above the taps is left as
-# built. The trunk takes its own rule below, not the tree builder's. With
-# two corners loaded the tree builder picks a dummy load that has no
+set trunk_nets [clock_trunk::build]
+stage_log "clk tree: [llength [clock_trunk::buffers]] buffers, [llength [clock_trunk::gates]] gates, [llength $trunk_nets] trunk nets, [llength [clock_trunk::taps]] taps"
+detailed_placement
+clock_trunk::fix
+global_connect
+
+# ---------------------------------------------------------------------------
+# pclk tree
+# ---------------------------------------------------------------------------
+# With two corners loaded the tree builder picks a dummy load that has no
 # layout (CTS-0118), so it adds none.
 set pclk_net [[$block findBTerm pclk] getNet]
-set leaf_roots [lmap net [concat [clock_trunk::register_tap_nets] $pclk_net] { $net getName }]
-clock_tree_synthesis -clk_nets $leaf_roots -root_buf $cts_root_buffer -buf_list $cts_buffers \
+clock_tree_synthesis -clk_nets [$pclk_net getName] -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -apply_ndr none -dont_use_dummy_load
 detailed_placement
 
@@ -55,11 +60,11 @@ foreach round {1 2} {
     stage_log [format "padding round %d: %d buffers, tap spread %.3f ns" $round $added [clock_trunk::tap_spread]]
 }
 
+# The resizer skips protected cells in global connections (ODB-0383), so
+# the pads are connected before the trunk is protected.
+global_connect
 grade::define_trunk_rule
 clock_trunk::apply_rule
-# Cells marked do-not-touch are skipped by global_connect, so the trunk's
-# supplies are joined first.
-global_connect
 clock_trunk::protect
 
 # ---------------------------------------------------------------------------
@@ -71,8 +76,11 @@ read_corner_constraints func $repair_roles
 estimate_parasitics -placement
 stage_log [format "after the tree: setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
 
+# The enable nets of the gate clones are new and long.
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns
+reset_tree::repair 9_cts -legalize
 detailed_placement
 optimize_mirroring
 clock_trunk::fix

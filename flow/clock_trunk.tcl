@@ -1,11 +1,37 @@
 # ---------------------------------------------------------------------------
-# clock_trunk.tcl  --  clk trunk, spines, branches and taps
+# clock_trunk.tcl  --  clk feed, H-tree, gate clones and taps
 # ---------------------------------------------------------------------------
 
 namespace eval clock_trunk {
     variable prefix       clock_trunk
     variable gate_pattern sky130_fd_sc_hd__sdlclkp_*
     variable rule         clock_trunk
+
+    # One feed inverter at the pin drives the 2 mm to the root.
+    variable feed_step_um 2500.0
+
+    # Leaf columns along the band, a power of two. Eight columns give
+    # leaves of about 300 x 260 um and three H levels below the root.
+    variable columns      8
+
+    # A clkbuf_16 tap with 18 registers keeps the typical clock-pin slew
+    # near 0.1 ns. A gate with three taps drives about 0.05 pF, where the
+    # sdlclkp_4 is still under 0.3 ns of transition at the slow corner.
+    variable leaf_loads   12
+    variable gate_taps    1
+    variable leaf_gates   14
+    variable node_leaves  4
+
+    # Enable buffers, each for a group of nearby clones of one gate
+    variable enable_buffer sky130_fd_sc_hd__buf_4
+    variable enable_loads  8
+    variable enable_span_um 300.0
+
+    # Largest extent of a tap's registers and of a gate's taps, so that
+    # no tap or gate drives a long net
+    variable tap_span_um  80.0
+    variable gate_span_um 200.0
+    variable leaf_span_um 400.0
 }
 
 proc clock_trunk::dbu {um} { return [ord::microns_to_dbu $um] }
@@ -64,11 +90,13 @@ proc clock_trunk::buffers {} {
     return $found
 }
 
-# Every net from the port down to the taps' outputs: the port net, the nets
-# that trunk buffers drive and the clock gates' outputs.
+# Every net from the port down to the taps: the port net, the nets that
+# trunk buffers drive above the taps and the clock gates' outputs. The taps'
+# own nets and their pads reach the registers and are not trunk.
 proc clock_trunk::nets {} {
     set found [list [port_net]]
     foreach inst [buffers] {
+        if {[regexp {_tap_[0-9]+(_pad_[0-9]+)?$} [$inst getName]]} continue
         set net [output_net $inst]
         if {$net ne "NULL" && $net ni $found} { lappend found $net }
     }
@@ -83,18 +111,6 @@ proc clock_trunk::taps {} {
     set found {}
     foreach inst [buffers] {
         if {[regexp {_tap_[0-9]+$} [$inst getName]]} { lappend found $inst }
-    }
-    return $found
-}
-
-# Taps over register groups, whose nets the tree builder takes over. A tap
-# of a macro pin ends in stages of the trunk.
-proc clock_trunk::register_tap_nets {} {
-    set found {}
-    foreach tap [taps] {
-        set net [output_net $tap]
-        set load [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }] 0]
-        if {$load ne "" && ![is_trunk_inst [$load getInst]]} { lappend found $net }
     }
     return $found
 }
@@ -145,6 +161,8 @@ proc clock_trunk::extent {points} {
 }
 
 proc clock_trunk::macro_boxes {} {
+    variable boxes
+    if {[info exists boxes]} { return $boxes }
     set boxes {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -181,6 +199,41 @@ proc clock_trunk::groups {points count {indices ""}} {
     set first [lmap pair [lrange $order 0 [expr {$split - 1}]] { lindex $pair 0 }]
     set second [lmap pair [lrange $order $split end] { lindex $pair 0 }]
     return [concat [groups $points $first_count $first] [groups $points [expr {$count - $first_count}] $second]]
+}
+
+# Clusters of points, each of at most size points and at most span wide
+# and high. A cluster is cut across its longer side at the widest gap that
+# leaves both parts able to meet the size, so that a cut falls between two
+# rows of registers rather than through one. Returns lists of indices.
+proc clock_trunk::clusters {points size span {indices ""}} {
+    if {$indices eq ""} {
+        for {set index 0} {$index < [llength $points]} {incr index} { lappend indices $index }
+    }
+    set count [llength $indices]
+    lassign [extent [lmap index $indices { lindex $points $index }]] lx ly ux uy
+    if {$count < 2 || ($count <= $size && $ux - $lx <= $span && $uy - $ly <= $span)} { return [list $indices] }
+    set axis [expr {($ux - $lx) >= ($uy - $ly) ? 0 : 1}]
+    set order [lsort -integer -index 1 [lmap index $indices { list $index [lindex $points $index $axis] }]]
+
+    # Parts of whole multiples of the size where the cluster is too large
+    set parts [expr {int(ceil(double($count) / $size))}]
+    if {$parts < 2} {
+        set low 1
+        set high [expr {$count - 1}]
+    } else {
+        set first_parts [expr {$parts / 2}]
+        set low [expr {max(1, $count - ($parts - $first_parts) * $size)}]
+        set high [expr {min($count - 1, $first_parts * $size)}]
+    }
+    set split [expr {($low + $high) / 2}]
+    set widest -1
+    for {set cut $low} {$cut <= $high} {incr cut} {
+        set gap [expr {[lindex $order $cut 1] - [lindex $order [expr {$cut - 1}] 1]}]
+        if {$gap > $widest} { set widest $gap; set split $cut }
+    }
+    set first [lmap pair [lrange $order 0 [expr {$split - 1}]] { lindex $pair 0 }]
+    set second [lmap pair [lrange $order $split end] { lindex $pair 0 }]
+    return [concat [clusters $points $size $span $first] [clusters $points $size $span $second]]
 }
 
 # Path from the pin to the centre of the core: east along the south strip,
@@ -263,111 +316,294 @@ proc clock_trunk::move_load {iterm net} {
 # ---------------------------------------------------------------------------
 # Build
 # ---------------------------------------------------------------------------
-# The feed runs from the pin to the root at the centre of the core, which
-# drives every clock gate. The loads of each gate span most of the core, so
-# each gate drives its own half spines, west and east, each split into
-# branches north and south, whose drivers sit beside the gate and run out
-# to a few taps each. A tap drives one group of loads, and the tree builder
-# adds one cluster level below it. The feed and the root are a pair of
-# clkinv_16, which drive their 0.3 pF faster than a clkbuf_16 would. Below
-# the gate the loads are lighter, and the buffers' smaller input keeps the
-# gate fast.
+# The feed runs from the pin to the root at the centre of the band between
+# the macro rows, where nearly all clock pins lie. From the root an H-tree
+# of equal arms runs along the band to its last nodes, and each of these
+# drives four band leaves, two columns by two rows, and a strip leaf north
+# and south of the macro rows, through a driver of its own. Every clock pin
+# belongs to its nearest leaf, and each gate is cloned into every leaf that
+# holds its pins, once for each few taps, so that a gate drives a short net
+# of at most gate_taps leaf buffers. Every path from the port thus has the
+# same stages: the feed and root, the H levels, a leaf inverter, a gate and
+# a tap.
 proc clock_trunk::build {} {
+    variable columns
+    variable feed_step_um
     set block [ord::get_db_block]
     set core [$block getCoreArea]
-    lassign [centre $core] centre_x centre_y
     set port [port_net]
     set gates [gates]
     if {![llength $gates]} { error "clock_trunk: no clock gate on $::clock_port" }
 
+    # Band and strips
+    lassign [centre $core] centre_x centre_y
+    set south {}
+    set north {}
+    foreach box [macro_boxes] {
+        if {([lindex $box 1] + [lindex $box 3]) / 2 < $centre_y} { lappend south $box } else { lappend north $box }
+    }
+    set band_low [$core yMin]
+    set band_high [$core yMax]
+    set strips {}
+    if {[llength $south]} {
+        set row_low [tcl::mathfunc::min {*}[lmap box $south { lindex $box 1 }]]
+        set band_low [tcl::mathfunc::max {*}[lmap box $south { lindex $box 3 }]]
+        dict set strips south [list [expr {([$core yMin] + $row_low) / 2}] [expr {($row_low + $band_low) / 2}]]
+    }
+    if {[llength $north]} {
+        set band_high [tcl::mathfunc::min {*}[lmap box $north { lindex $box 1 }]]
+        set row_high [tcl::mathfunc::max {*}[lmap box $north { lindex $box 3 }]]
+        dict set strips north [list [expr {($row_high + [$core yMax]) / 2}] [expr {($band_high + $row_high) / 2}]]
+    }
+    set band_y [expr {($band_low + $band_high) / 2}]
+    set row_offset [expr {($band_high - $band_low) / 4}]
+
     # Feed and root
+    set levels [expr {int(round(log($columns) / log(2)))}]
     set pin_box [[lindex [[$block findBTerm $::clock_port] getBPins] 0] getBBox]
     lassign [centre $pin_box] pin_x pin_y
-    set path [route_points [expr {max($pin_x, [$core xMin])}] $pin_y $centre_x $centre_y]
-    set stops [points_along $path [dbu $::trunk_step_um]]
-    if {[llength $stops] % 2} { error "clock_trunk: the feed needs an even number of inverters, set trunk_step_um to suit" }
+    set path [route_points [expr {max($pin_x, [$core xMin])}] $pin_y $centre_x $band_y]
+    set stops [points_along $path [dbu $feed_step_um]]
+    if {([llength $stops] + $levels + 1) % 2} {
+        error "clock_trunk: [llength $stops] feed stages and $levels H levels give an odd number of inverters, set feed_step_um to suit"
+    }
     set feed $port
     set index 0
     foreach stop [lrange $stops 0 end-1] {
         set feed [output_net [add_buffer feed_$index $feed {*}$stop $::clock_inverter]]
         incr index
     }
-    set feed [output_net [add_buffer root $feed {*}[lindex $stops end] $::clock_inverter]]
+    set root [output_net [add_buffer root $feed {*}[lindex $stops end] $::clock_inverter]]
 
-    # The gates stand in a bank of three by three around the root, so that
-    # the root's net stays short. The loads of every gate span most of the
-    # core, and the centre of the core is near the centre of each gate's
-    # loads.
-    set pitch_x [dbu $::bank_pitch_um]
-    set pitch_y [dbu [expr {$::bank_pitch_um / 2}]]
-    set slot 0
-    foreach gate $gates {
-        set gate_net [[$gate findITerm GCLK] getNet]
-        set loads [lmap iterm [$gate_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
-        set gate_x [expr {$centre_x + ($slot % 3 - 1) * $pitch_x}]
-        set gate_y [expr {$centre_y + ($slot / 3 % 3 - 1) * $pitch_y}]
-        place $gate $gate_x $gate_y
-        move_load [$gate findITerm CLK] $feed
-        incr slot
-
-        # Loads by quarter around the gate: the half spine west or east, and
-        # its branch north or south
-        set quarters [dict create]
-        foreach iterm $loads {
-            lassign [pin_point $iterm] x y
-            dict lappend quarters [expr {$x < $gate_x ? "west" : "east"}]_[expr {$y < $gate_y ? "south" : "north"}] $iterm
+    # Leaf sites below the last H nodes
+    set width [expr {[$core xMax] - [$core xMin]}]
+    set node_xs [level_xs $centre_x $width [expr {$levels - 1}]]
+    set column_offset [expr {$width >> ($levels + 1)}]
+    set sites [dict create]
+    for {set node 0} {$node < [llength $node_xs]} {incr node} {
+        set x [lindex $node_xs $node]
+        foreach {name side row} {southwest -1 -1 southeast 1 -1 northwest -1 1 northeast 1 1} {
+            dict set sites ${node}_$name [list $node band [expr {$x + $side * $column_offset}] [expr {$band_y + $row * $row_offset}]]
         }
-        set tag [gate_tag $gate]
-        dict for {quarter iterms} $quarters {
-            # Register groups of equal size, and one group for each macro pin
-            set registers {}
-            set macro_pins {}
-            foreach iterm $iterms {
-                if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_pins $iterm } else { lappend registers $iterm }
-            }
-            set points [lmap iterm $registers { pin_point $iterm }]
-            set groups {}
-            if {[llength $registers]} {
-                set groups [lmap group [groups $points [expr {int(ceil(double([llength $registers]) / $::tap_loads))}]] {
-                    lmap index $group { lindex $registers $index }
-                }]
-            }
-            set taps [lmap group $groups { clear_of_macros {*}[mean_point [lmap iterm $group { pin_point $iterm }]] }]
-            foreach iterm $macro_pins {
-                lappend groups [list $iterm]
-                lappend taps [clear_of_macros {*}[pin_point $iterm]]
-            }
+        dict for {strip values} $strips {
+            dict set sites ${node}_$strip [list $node $strip {*}[clear_of_macros $x [lindex $values 0]]]
+        }
+    }
 
-            # Branch drivers beside the gate, each for a group of nearby taps
-            set number 0
-            foreach branch [groups $taps [expr {int(ceil(double([llength $taps]) / $::branch_taps))}]] {
-                set offset_x [dbu [expr {([string match west* $quarter] ? -1 : 1) * (6 + 8 * ($number / 2)) * $::site_width}]]
-                set offset_y [dbu [expr {([string match *south $quarter] ? -1 : 1) * (1 + $number % 2) * $::row_height}]]
-                set branch_name ${tag}_${quarter}_$number
-                set branch_net [output_net [add_buffer $branch_name $gate_net [expr {$gate_x + $offset_x}] [expr {$gate_y + $offset_y}]]]
-                foreach index $branch {
-                    set tap [lindex $taps $index]
-                    set group [lindex $groups $index]
-                    set tap_name ${branch_name}_tap_$index
-                    set tap_net [output_net [add_buffer $tap_name $branch_net {*}$tap]]
-                    # A macro pin gets trunk stages in place of the two levels
-                    # that the tree builder puts below a register tap.
-                    if {[[[[lindex $group 0] getInst] getMaster] isBlock]} {
-                        for {set stage 0} {$stage < $::macro_stages} {incr stage} {
-                            set tap_net [output_net [add_buffer ${tap_name}_stage_$stage $tap_net {*}$tap]]
-                        }
-                    }
-                    foreach iterm $group { move_load $iterm $tap_net }
-                }
-                incr number
+    # Clock pins by leaf and gate. A pin in the outer half of a macro row
+    # belongs to the strip beyond it.
+    set assigned [dict create]
+    foreach gate $gates {
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [pin_point $iterm] x y
+            set kind band
+            dict for {strip values} $strips {
+                set cut [lindex $values 1]
+                if {($strip eq "north" && $y > $cut) || ($strip eq "south" && $y < $cut)} { set kind $strip }
             }
+            set best ""
+            dict for {site values} $sites {
+                lassign $values node site_kind site_x site_y
+                if {$site_kind ne $kind} continue
+                set distance [expr {abs($x - $site_x) + abs($y - $site_y)}]
+                if {$best eq "" || $distance < $best_distance} { set best $site; set best_distance $distance }
+            }
+            dict lappend assigned $best [list $gate $iterm]
+        }
+    }
+
+    # H levels
+    set nodes [list $root]
+    for {set level 1} {$level < $levels} {incr level} {
+        set offset [expr {$width >> ($level + 1)}]
+        set next {}
+        set index 0
+        foreach net $nodes x [level_xs $centre_x $width [expr {$level - 1}]] {
+            foreach side {-1 1} {
+                set child_x [expr {$x + $side * $offset}]
+                lappend next [output_net [add_buffer h${level}_$index $net $child_x $band_y $::clock_inverter]]
+                incr index
+            }
+        }
+        set nodes $next
+    }
+
+    # Leaves, gate clones and taps. The band and each strip of a node have
+    # drivers of their own, each for at most node_leaves leaf inverters, so
+    # that a dense node is as fast as a sparse one.
+    set clones [dict create]
+    for {set node 0} {$node < [llength $node_xs]} {incr node} {
+        set parent [lindex $nodes $node]
+        set x [lindex $node_xs $node]
+        foreach group {band north south} {
+            set driver ""
+            dict for {site values} $sites {
+                lassign $values site_node kind site_x site_y
+                if {$site_node != $node || $kind ne $group || ![dict exists $assigned $site]} continue
+                if {$driver eq ""} { set driver [add_buffer node_${node}_${group}_0 $parent $x $band_y $::clock_inverter] }
+                build_leaf $site [output_net $driver] [dict get $assigned $site] clones
+            }
+            if {$driver ne ""} { share_leaves $driver $parent $x $band_y }
         }
     }
 
     if {[llength [$port getITerms]] != 1} {
         error "clock_trunk: $::clock_port still has loads besides the first feed buffer"
     }
+    foreach gate $gates { spread_enables $gate }
     return [nets]
+}
+
+# Each group of nearby clones of a gate takes its enable and test enable
+# through buffers of its own. The resizer stops with an error when it has
+# to buffer a net whose loads are protected trunk cells (RSZ-3006), so the
+# clones never hang on the long enable nets, and each buffer drives a net
+# short enough to need no repair.
+proc clock_trunk::spread_enables {gate} {
+    variable enable_buffer
+    variable enable_loads
+    variable enable_span_um
+    set block [ord::get_db_block]
+    set family [lmap inst [$block getInsts] {
+        set name [$inst getName]
+        if {$inst ne $gate && ![string match [$gate getName]_clone_* $name]} continue
+        set inst
+    }]
+    set points [lmap inst $family { centre [$inst getBBox] }]
+    set sources [dict create]
+    foreach pin {GATE SCE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} { dict set sources $pin $net }
+    }
+    set number 0
+    foreach indices [clusters $points $enable_loads [dbu $enable_span_um]] {
+        set centre [mean_point [lmap index $indices { lindex $points $index }]]
+        dict for {pin net} $sources {
+            set name [$gate getName]_[string tolower $pin]_$number
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $enable_buffer] $name]
+            if {$buffer eq "NULL"} { error "clock_trunk: $name exists already" }
+            set output [odb::dbNet_create $block ${name}_out]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            place $buffer {*}[clear_of_macros {*}$centre]
+            foreach index $indices { move_load [[lindex $family $index] findITerm $pin] $output }
+        }
+        incr number
+    }
+}
+
+# Leaf inverters beyond node_leaves on a node driver go to more drivers
+# beside it, in clusters of nearby leaves.
+proc clock_trunk::share_leaves {driver parent x y} {
+    variable node_leaves
+    variable prefix
+    set net [output_net $driver]
+    set leaves [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $leaves] <= $node_leaves} return
+    set points [lmap iterm $leaves { centre [[$iterm getInst] getBBox] }]
+    set name [regsub {_0$} [string range [$driver getName] [string length ${prefix}_] end] {}]
+    set number 0
+    foreach indices [clusters $points $node_leaves [dbu 1e6]] {
+        if {$number > 0} {
+            set next [output_net [add_buffer ${name}_$number $parent $x $y $::clock_inverter]]
+            foreach index $indices { move_load [lindex $leaves $index] $next }
+        }
+        incr number
+    }
+}
+
+# X of every node of an H level, from west to east
+proc clock_trunk::level_xs {centre_x width level} {
+    set xs [list $centre_x]
+    for {set step 1} {$step <= $level} {incr step} {
+        set offset [expr {$width >> ($step + 1)}]
+        set xs [concat {*}[lmap x $xs { list [expr {$x - $offset}] [expr {$x + $offset}] }]]
+    }
+    return $xs
+}
+
+# Gates and taps of one leaf. Each gate's clock pins are split into taps
+# of at most leaf_loads within tap_span, and the taps are shared out to
+# clones of at most gate_taps within gate_span, each clone at the centre of
+# its taps. A macro clock pin joins the registers beside it, because a tap
+# of its own would be early by two pad steps. The clones take leaf
+# inverters of at most leaf_gates each, so that a leaf inverter drives about
+# the same load in a dense leaf as in a sparse one.
+proc clock_trunk::build_leaf {site driver_net pairs clones_name} {
+    variable leaf_loads
+    variable gate_taps
+    variable leaf_gates
+    variable tap_span_um
+    variable gate_span_um
+    variable leaf_span_um
+    upvar $clones_name clones
+    set by_gate [dict create]
+    foreach pair $pairs { dict lappend by_gate [lindex $pair 0] [lindex $pair 1] }
+
+    # {gate centre taps} for every clone, where taps is a list of {centre members}
+    set plans {}
+    dict for {gate iterms} $by_gate {
+        set points [lmap iterm $iterms { pin_point $iterm }]
+        set taps [lmap indices [clusters $points $leaf_loads [dbu $tap_span_um]] {
+            lmap index $indices { lindex $iterms $index }
+        }]
+        set tap_points [lmap members $taps { mean_point [lmap iterm $members { pin_point $iterm }] }]
+        foreach indices [clusters $tap_points $gate_taps [dbu $gate_span_um]] {
+            set centre [mean_point [lmap index $indices { lindex $tap_points $index }]]
+            lappend plans [list $gate $centre [lmap index $indices { list [lindex $tap_points $index] [lindex $taps $index] }]]
+        }
+    }
+
+    set plan_points [lmap plan $plans { lindex $plan 1 }]
+    set number 0
+    foreach indices [clusters $plan_points $leaf_gates [dbu $leaf_span_um]] {
+        set centre [clear_of_macros {*}[mean_point [lmap index $indices { lindex $plan_points $index }]]]
+        set leaf_net [output_net [add_buffer leaf_${site}_$number $driver_net {*}$centre $::clock_inverter]]
+        incr number
+        foreach index $indices {
+            lassign [lindex $plans $index] gate centre taps
+            dict incr clones $gate
+            set count [dict get $clones $gate]
+            set position [clear_of_macros {*}$centre]
+            if {$count == 1} {
+                set clone $gate
+                place $clone {*}$position
+                move_load [$clone findITerm CLK] $leaf_net
+            } else {
+                set clone [clone_gate $gate [$gate getName]_clone_[expr {$count - 1}] $leaf_net {*}$position]
+            }
+            set gate_net [[$clone findITerm GCLK] getNet]
+            set tag [gate_tag $gate]
+            foreach tap $taps {
+                lassign $tap point members
+                dict incr clones tap
+                set tap_net [output_net [add_buffer ${tag}_${site}_tap_[dict get $clones tap] $gate_net {*}[clear_of_macros {*}$point]]]
+                foreach iterm $members { move_load $iterm $tap_net }
+            }
+        }
+    }
+}
+
+# A copy of a gate with the same enables, clocked from the given net
+proc clock_trunk::clone_gate {gate name clock_net x y} {
+    set block [ord::get_db_block]
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    if {$clone eq "NULL"} { error "clock_trunk: $name exists already" }
+    set gate_net [odb::dbNet_create $block ${name}_gclk]
+    $gate_net setSigType CLOCK
+    foreach iterm [$gate getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set pin [$clone findITerm [$mterm getName]]
+        switch [$mterm getName] {
+            CLK     { $pin connect $clock_net }
+            GCLK    { $pin connect $gate_net }
+            default { if {[$iterm getNet] ne "NULL"} { $pin connect [$iterm getNet] } }
+        }
+    }
+    place $clone $x $y
+    return $clone
 }
 
 # The trunk's nets take the double-width rule.
