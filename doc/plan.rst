@@ -484,28 +484,64 @@ budget is 3% per rail at the workload's power, with each SRAM counted at
 8.1 Clock tree
 --------------
 
-``clk`` enters at the southwest corner. A trunk of double-width,
-double-spacing wire on met4 (vertical) and met3 (horizontal) runs from the
-pin to the centre of the core. There it feeds two half-spine drivers, west
-and east, along the centre band, and these feed branches north and south
-through the macro gaps into the strips. The trunk is placed by script,
-and one cluster level is built below each trunk tap.
+``clk`` enters at the southwest corner. One inverter at the pin drives a
+trunk of double-width, double-spacing wire on met3 and met4 along the
+south strip and through the macro gap nearest the centre to the root, in
+the middle of the band between the macro rows. The band holds nearly 90%
+of the clock pins. From the root an H-tree of equal arms runs along the
+band in two levels to four nodes, 604 um apart. Each node drives the
+leaves of its quarter of the core through drivers of its own for the band,
+the north strip and the south strip. The trunk is placed by script, and
+the tree builder is used only for ``pclk``.
+
+Every clock pin belongs to the nearest of 32 leaf sites, two rows of eight
+in the band and one site in each strip above and below every node. Each
+clock gate is cloned into every leaf that holds its pins, once for each
+tap, so that every gate stands beside its own registers and drives a
+single tap. Every path from the port passes the same eight stages. The
+limits that keep the loads of each stage alike are listed below.
+
+=====================  ===============================================
+Stage                  Load
+=====================  ===============================================
+node driver            at most 4 leaf inverters
+leaf inverter          at most 14 gate clones within 400 um
+gate clone             one tap
+tap (clkbuf_16)        at most 12 clock pins within 80 um
+enable buffer (buf_4)  enable or test enable of at most 8 clones
+                       within 300 um
+=====================  ===============================================
 
 Insertion delay is measured from the ``clk`` port to every register and
-macro clock pin. The budget at the slow corner with the aging derate is
-given below.
+macro clock pin. The stage delays at the slow corner with the aging
+derate, with placement and with global-route parasitics, and the budget
+derived from them are given below.
 
-=============================  ========
-Part                           Budget
-=============================  ========
-port to centre                 1.1 ns
-half spine and branch          1.1 ns
-clock gate and leaf cluster    1.1 ns
-total, against 3.5 ns          3.3 ns
-gate mismatch                  0.15 ns
-cluster spread                 0.30 ns
-skew, against 0.6 ns           0.45 ns
-=============================  ========
+=====================  ======  ============  ============  ========
+Part                   Stages  Placed (ns)   Global route  Budget
+=====================  ======  ============  ============  ========
+port to root           2       0.97          1.09          1.10 ns
+H-tree                 2       0.59 to 0.68  0.68 to 0.77  0.75 ns
+node and leaf          2       0.44 to 0.71  0.49 to 0.77  0.70 ns
+clock gate             1       0.34 to 0.41  0.35 to 0.44  0.45 ns
+tap                    1       0.22 to 0.32  0.23 to 0.32  0.30 ns
+every clock pin        8       2.77 to 2.98  3.02 to 3.30  3.30 ns
+=====================  ======  ============  ============  ========
+
+The 0.2 ns left against the 3.5 ns limit covers detailed routing. The
+skew comes from the different loads of the lower stages, which spread the
+tap means by 0.33 ns. Taps that are early by one step or more take pads
+of clkbuf_16, 0.22 ns each, so that less than one step remains between
+tap means. The skew budget is given below.
+
+=========================  ========
+Part                       Budget
+=========================  ========
+tap means after padding    0.25 ns
+within a tap               0.05 ns
+routing                    0.15 ns
+skew, against 0.6 ns       0.45 ns
+=========================  ========
 
 ``pclk`` has its own small tree near the north edge.
 
@@ -517,6 +553,25 @@ Every flop is a scan flop, stitched by placement into eight chains on
 chain crosses a clock domain. ``scan_en`` drives the test enable of every
 clock gate, and ``test_mode`` bypasses both reset synchronizers. No chain
 ends on the first stage of a synchronizer.
+
+8.3 Reset distribution
+----------------------
+
+Each synchronized reset (``rst_n`` into the clk domain, ``presetn`` into
+the pclk domain) leaves its synchronizer through the test-mode bypass gate
+and reaches its asynchronous pins through one buffered tree. The tree is
+built by script after placement. The bypass gate is moved to the centre
+of its loads, a ``buf_16`` root stands beside it, and the loads are cut by
+bisection into at most four groups a level, with a buffer at each group's
+centre. Leaves are ``buf_8`` with at most 16 loads within 150 um, and
+``buf_16`` repeaters stand at most 900 um apart. The net from each reset
+pin to its synchronizer starts with a ``buf_16`` at the pin.
+
+In scan shift the tester drives both resets against the shift clocks, so
+they are timed by recovery at 40 ns with the shift budget of 10 ns at the
+pin. The flow repairs the shift mode after the functional mode at the
+tree and global-route stages and checks that the functional slack is not
+made worse.
 
 9 Timing budgets
 ================

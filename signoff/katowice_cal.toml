@@ -104,3 +104,10 @@ name    = "output_no_clear"
 patch   = "tests/faults/output_no_clear.patch"
 command = "make reset-xcheck XCHECK_DESIGN="
 says    = "X or Z, first at"
+
+[[fault]]
+name    = "trunk_on_met2"
+build   = "FAULT_DB=build/katowice_cal/final.odb openroad -no_init -exit tests/faults/trunk_on_met2.tcl"
+command = "make trunk-report TRUNK_DB=build/katowice_cal/final.odb"
+says    = "TRUNK FAIL"
+needs   = ["build/katowice_cal/final.odb"]
