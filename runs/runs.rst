@@ -10,8 +10,8 @@ Every run of the flow that decided something is listed below, with its
 record. Slack is at ss_100C_1v60 in the functional mode with the grade's
 derates, against ideal clocks for runs that end before the clock tree,
 and from sign-off's extracted timing for routed runs. Cells exclude taps
-and macros, and cell area is that of the standard cells from sign-off's
-figures where a sign-off run was made. A dash marks a figure that the stage does not give.
+and macros, and cell area is the standard cells' area in the last stage
+report of the run. A dash marks a figure that the run did not record.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +76,15 @@ figures where a sign-off run was made. A dash marks a figure that the stage does
      - \-
      - 47.59%
      - 004_second_tree.rst
+   * - 005
+     - 78cc7a0
+     - routed, GDS (no ECO, no sign-off run)
+     - -0.189 at global route
+     - -1.179
+     - +0.043
+     - 0
+     - 0
+     - 65,426
+     - 504,803
+     - 48.30%
+     - 005_calibrated_rc.rst

@@ -131,6 +131,11 @@ set ::clock_tree_built 1
 read_constraints func
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file [dict get $extraction_rules slow]
+# The timer sees the extraction only through a SPEF.
+set spef $report_dir/rc_check.slow.spef
+write_spef $spef
+read_spef $spef
+file delete $spef
 
 set in [open $table_file r]
 gets $in header
