@@ -19,8 +19,8 @@ all: gds
 #   cts               clock tree and repair after it (9_cts.odb), from CTS_FROM
 #   grt               global route, antennas and repair (10_grt.odb)
 #   route             detailed route (11_drt.odb)
-#   final gds         final database, DEF, netlists and final.gds
-#   eco               ECO on the routed database (13_eco.odb, 13_eco.gds)
+#   eco               timing ECO on the route's own extraction (12_eco.odb)
+#   final gds         fill, final database, DEF, netlists and final.gds
 #   clock-report      clk insertion delay, skew and transition on CLOCK_DB
 #   trunk-report      trunk wiring by layer and width on TRUNK_DB
 #   rc-check          global-route estimates against extraction on the worst
@@ -129,9 +129,9 @@ $(FLOW_BUILD)/7_dplace.odb: $(FLOW_STAMPS)/7_dplace
 cts:       $(FLOW_BUILD)/9_cts.odb
 grt:       $(FLOW_BUILD)/10_grt.odb
 route:     $(FLOW_BUILD)/11_drt.odb
+eco:       $(FLOW_BUILD)/12_eco.odb
 final:     $(FLOW_BUILD)/final.odb
 gds:       $(FLOW_BUILD)/final.gds
-eco:       $(FLOW_BUILD)/13_eco.odb
 .PHONY: cts grt route final gds eco clock-report trunk-report rc-check
 
 $(FLOW_STAMPS)/9_cts: flow/9_cts.tcl $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/$(CTS_FROM).odb FORCE
@@ -149,18 +149,20 @@ $(FLOW_STAMPS)/11_drt: flow/11_drt.tcl $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD
 $(FLOW_BUILD)/11_drt.odb: $(FLOW_STAMPS)/11_drt
 	$(call flow_run,11_drt,$(OPENROAD_PNR) flow/11_drt.tcl)
 
-# 12_final writes final.odb, final.def, final.v, final.pg.v and final.gds.
-$(FLOW_STAMPS)/12_final: flow/12_final.tcl $(FLOW_COMMON) $(FLOW_BUILD)/11_drt.odb FORCE
+# 12_eco writes the extraction of 11_drt.odb and of 12_eco.odb, and
+# 13_final reads the second for its timing summary.
+$(FLOW_STAMPS)/12_eco: flow/12_eco.tcl $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/11_drt.odb FORCE
 	$(flow_stamp)
-$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/12_final
-	$(call flow_run,12_final,$(OPENROAD_PNR) flow/12_final.tcl)
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
-	@test -s $@ || { echo "flow: no $@, see $(FLOW_BUILD)/logs/12_final.log"; exit 1; }
+$(FLOW_BUILD)/12_eco.odb: $(FLOW_STAMPS)/12_eco
+	$(call flow_run,12_eco,$(OPENROAD_PNR) flow/12_eco.tcl)
 
-$(FLOW_STAMPS)/13_eco: flow/13_eco.tcl $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/final.odb FORCE
+# 13_final writes final.odb, final.def, final.v, final.pg.v and final.gds.
+$(FLOW_STAMPS)/13_final: flow/13_final.tcl $(FLOW_COMMON) $(FLOW_BUILD)/12_eco.odb FORCE
 	$(flow_stamp)
-$(FLOW_BUILD)/13_eco.odb: $(FLOW_STAMPS)/13_eco
-	$(call flow_run,13_eco,$(OPENROAD_PNR) flow/13_eco.tcl)
+$(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/13_final
+	$(call flow_run,13_final,$(OPENROAD_PNR) flow/13_final.tcl)
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	@test -s $@ || { echo "flow: no $@, see $(FLOW_BUILD)/logs/13_final.log"; exit 1; }
 
 clock-report:
 	CLOCK_DB=$(CLOCK_DB) openroad -no_init -exit -threads 1 scripts/clock_report.tcl
@@ -248,3 +250,4 @@ scan-shift:
 
 reset-xcheck:
 	bash scripts/reset_xcheck.sh $(XCHECK_DESIGN)
+include flow/handoff.mk

@@ -37,9 +37,16 @@ if ! make gds > "$LOGS/build.log" 2>&1; then
   exit 1
 fi
 
+# The ECO's extraction, the SPEF it read and its slack before and after
+grep -h "^flow:" "$BUILD/logs/12_eco.log" | tee -a "$LOGS/build.log"
+tee -a "$LOGS/build.log" < "$BUILD/reports/12_eco.txt"
+
 # ---------------------------------------------------------------------------
 # The signoff command and the project's own checks
 # ---------------------------------------------------------------------------
+# The hand-off views go first, since sign-off compares the committed ones
+# with them.
+step handoff make handoff
 step signoff signoff run signoff/katowice_cal.toml
 step floorplan make check-floorplan FLOORPLAN_DB=$BUILD/final.odb
 step clock make clock-report CLOCK_DB=$BUILD/final.odb

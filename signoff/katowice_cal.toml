@@ -111,3 +111,16 @@ build   = "FAULT_DB=build/katowice_cal/final.odb openroad -no_init -exit tests/f
 command = "make trunk-report TRUNK_DB=build/katowice_cal/final.odb"
 says    = "TRUNK FAIL"
 needs   = ["build/katowice_cal/final.odb"]
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The abstract and the timing models are committed for the top level, from
+# make handoff-views, and must equal those that make handoff builds.
+[[rebuilt]]
+committed = "views/katowice_cal.lef"
+built     = "build/katowice_cal/handoff/katowice_cal.lef"
+
+[[rebuilt]]
+committed = "views/katowice_cal_*.lib"
+built     = "build/katowice_cal/handoff/katowice_cal_*.lib"
