@@ -202,9 +202,17 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [dict exists $touched $name]} continue
     if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} { dict set touched $name $net }
 }
+# Nets that repair_design made got no global route, since it estimates by
+# wire load, and the router takes up only nets that change while it is
+# incremental. One pin of each net is joined again to mark it.
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
 }
 step_log "[dict size $touched] nets to route again"
 set congestion_file $report_dir/12_eco.congestion.rpt

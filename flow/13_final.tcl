@@ -60,6 +60,9 @@ puts $report [format "  %-34s %12d" "fill and decap cells" [fill_count]]
 puts $report [format "  %-34s %12d" "fill cells added here" $fill_added]
 close $report
 
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $report_dir/13_final.png
+
 # ---------------------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------------------

@@ -342,6 +342,7 @@ stage_log "$stitched scan flops stitched into 9 chains, $ties_removed scan_out t
 # scan_out nets, which repair buffers.
 global_connect
 estimate_parasitics -placement
+set_dont_use [get_lib_cells [lmap pattern $repair_dont_use { string cat */ $pattern }]]
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement

@@ -74,15 +74,10 @@ set_input_delay {*}$pclk_arrival -max 10.0 [get_ports presetn]
 set_input_delay {*}$pclk_arrival -min 0.0  [get_ports presetn]
 
 # In test mode both resets reach their flops through the bypass and are
-# timed against the shift clocks by recovery, like any shift input. A
-# set_max_delay is not used here: it would count from the input delay,
-# which already holds the tree's mean latency (13.5 ns at ss), and leave
-# the reset network less than nothing.
-
-# Reset assertion has no hold relation to either clock.
-set_false_path -hold -from [get_ports rst_n] -to [all_registers -async_pins]
-# Reset assertion has no hold relation to pclk.
-set_false_path -hold -from [get_ports presetn] -to [all_registers -async_pins]
+# timed against the shift clocks by recovery and removal, like any shift
+# input. A set_max_delay is not used here: it would count from the input
+# delay, which already holds the tree's mean latency (13.5 ns at ss), and
+# leave the reset network less than nothing.
 
 # ---------------------------------------------------------------------------
 # APB bridge crossings

@@ -91,6 +91,8 @@ sky130 SRAM macros under `$PDK_ROOT`.
 | `make signoff` | rebuild to GDS, then the signoff command and the own checks (hours, outside CI) |
 | `make synth`, `floorplan`, `taps`, `pdn`, `scan`, `gplace`, `dplace`, `stitch`, `cts`, `route`, `final`, `gds`, `eco` | one stage with what it needs |
 | `make scan-shift`, `reset-xcheck`, `clock-report`, `trunk-report` | the own checks on a database |
+| `make handoff` | the views for the top level (GDS, abstract, timing models, netlists, parasitics, constraints, grade set-up), each read back |
+| `make handoff-views` | `make handoff`, then the abstract and timing models copied to `views/` for committing |
 | `make check-floorplan` | the floorplan, pin, macro and scan targets on a placed database |
 | `make bench` | the top-level bench through signoff |
 | `make unit` | the unit benches of the shared blocks |
@@ -112,5 +114,6 @@ when the content of its inputs changes.
 | `flow/` | constraints by mode, the grade set-up and one script per flow stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface and review table |
+| `doc/` | specification, interface, review table and integration datasheet |
+| `views/` | the committed abstract and timing models for the top level, written by `make handoff-views` |
 | `runs/` | the table of runs and a record of each |
