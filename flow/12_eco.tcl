@@ -129,20 +129,35 @@ foreach net [$block getNets] {
     dict set connections [$net getName] [net_pins $net]
 }
 
+# A probe cell that an earlier stage took by mistake is swapped for the
+# buffer of the same drive, since sign-off's LVS finds an open and a short
+# at each (run 006: two, on scan nets). Legalization and routing below
+# treat it as a resized cell.
+set probes 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sky130_fd_sc_hd__probe_p_* $master]} continue
+    $inst swapMaster [[ord::get_db] findMaster [string map {probe_p buf} $master]]
+    incr probes
+}
+stage_log "$probes probe cells swapped for buffers"
+
 # The global router estimates the nets that repair changes. It must hold
-# the database's guides first, or the resizer's first resize crashes in
-# GlobalRouter::addDirtyNet. Incremental routing starts only after repair:
-# started on a database read from disk it loads no route, and the resizer's
-# rip-up then drives the edge usage below zero (GRT-0228 at 65535). The
-# trunk's rule stays off meanwhile, as in 10_grt, since the router drops it
-# and loops in congested spots (GRT-0273). Overflow at the SRAMs' pin rows
+# the database's guides before incremental routing starts, or the
+# resizer's rip-up drives the edge usage below zero (GRT-0228 at 65535),
+# and incremental routing must start before repair, or the nets that
+# repair_design makes get no guide and stay unrouted. The trunk's rule
+# stays off meanwhile, as in 10_grt, since the router drops it and loops
+# in congested spots (GRT-0273). Overflow at the SRAMs' pin rows
 # cannot be removed, so the router is allowed to keep it rather than rip up
 # the nets around it round after round.
 set grt_congestion_iterations 10
-foreach net [clock_trunk::nets] { $net setNonDefaultRule NULL }
+set released_nets [lrange [clock_trunk::nets] 1 end]
+foreach net $released_nets { $net setNonDefaultRule NULL }
 if {![grt::have_routes]} { error "eco: 11_drt holds no route guides" }
 grt::set_allow_congestion 1
 grt::set_congestion_iterations $grt_congestion_iterations
+global_route -start_incremental
 
 # The gates' enable nets can need a buffer in front of the gate, which
 # repair_design refuses at a do-not-touch pin (RSZ-3006). It leaves clock
@@ -173,7 +188,6 @@ step_log "after repair, estimated: [slack_text $repaired]"
 # Legalization
 # ---------------------------------------------------------------------------
 # Unchanged cells are locked, so that only new and resized ones move.
-global_route -start_incremental
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -202,17 +216,9 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [dict exists $touched $name]} continue
     if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} { dict set touched $name $net }
 }
-# Nets that repair_design made got no global route, since it estimates by
-# wire load, and the router takes up only nets that change while it is
-# incremental. One pin of each net is joined again to mark it.
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-    }
 }
 step_log "[dict size $touched] nets to route again"
 set congestion_file $report_dir/12_eco.congestion.rpt
@@ -234,8 +240,10 @@ clock_trunk::apply_rule
 # Fill goes back before the router runs, since a decap cell placed after it
 # can end too close to a wire. The trunk's rule is off while diodes go in
 # (GRT-0183 next to its wide nets, as in 11_drt).
+# The trunk's guides stay as 11_drt left them, and the clk port net keeps
+# its rule throughout: two runs that lifted the guides again, or took the
+# rule off every trunk net, lost the met3 run of the port net (RCX-0114).
 proc route_in_detail {} {
-    clock_trunk::lift_guides [split $::clock_layers -]
     detailed_route -output_drc $::report_dir/12_eco.drc.rpt -verbose 1
     return [drt::detailed_route_num_drvs]
 }
@@ -249,7 +257,7 @@ set antenna_rounds 0
 while 1 {
     set antennas [check_antennas -report_file $report_dir/12_eco.antenna.rpt]
     if {$antennas == 0 || $antenna_rounds == 3} break
-    foreach net [clock_trunk::nets] { $net setNonDefaultRule NULL }
+    foreach net $::released_nets { $net setNonDefaultRule NULL }
     remove_fillers
     repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
     clock_trunk::apply_rule

@@ -88,3 +88,15 @@ report of the run. A dash marks a figure that the run did not record.
      - 504,803
      - 48.30%
      - 005_calibrated_rc.rst
+   * - 006
+     - 41a73e1 (release 1.0, database before the ECO)
+     - routed, GDS, full sign-off
+     - +0.024
+     - 0
+     - -0.409 (shift removal)
+     - 0
+     - 1
+     - 62,568 at global route
+     - 501,520
+     - 48.01% at global route
+     - 006_release_1_0.rst

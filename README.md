@@ -12,43 +12,48 @@ weights, back-end gain, offset, cubic term and timing skew. Configuration
 and status use a 32-bit APB slave on its own 40 MHz clock. The block is
 one flat level on sky130hd with six SRAM macros.
 
-![Routed design, run 003](runs/figures/routed.png)
+![Routed design, run 006](runs/figures/routed.png)
 
-The picture shows the routed design of run 003: the channel Q macro row
-in the south, the channel I row in the north, and the logic of both
-channels in the centre band between them, with the APB pins on the north
-edge and the ADC inputs on the west.
+The picture shows the routed design of run 006, from which release 1.0
+is taken: the channel Q macro row in the south, the channel I row in the
+north, and the logic of both channels in the centre band between them,
+with the APB pins on the north edge and the ADC inputs on the west.
 
 ## Targets and results
 
-The first full sign-off run (run 003, layout built at commit 21f7a2e)
-ended in SIGNOFF FAIL: 26 checks passed and antenna, slack, clocks and
-electrical failed. The design is **not signed off**. Every miss stands in
-`signoff/pending` with its figure and cause.
+Release 1.0 is run 006 (flow at commit 41a73e1, record in
+`runs/006_release_1_0.rst`), taken from its routed database before the
+ECO stage, because that stage does not yet finish (see below). The
+sign-off command gave SIGNOFF FAIL on it: 22 checks passed, slack and
+electrical are open, and LVS, DRC, faults and record failed. The design
+is **not signed off**. Every miss stands in `signoff/pending` with its
+figure and cause. Timing into and out of the SRAMs is an estimate, because
+their Liberty views are typical only and their address and mask tables
+end at 0.04 ns of input slew (`doc/plan.rst` section 9).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Corrected samples per cycle, per channel | at least 1.0 | 1.0 | run 003, bench `workload` |
-| Weight update interval | at most 4,096 cycles | 4,096 | run 003, bench `workload` |
-| Latency, raw code to corrected output | at most 11 cycles | 10 | run 003, bench `workload` |
-| Setup, func, ss_100C_1v60 with aging and OCV | slack at least 0 | -3.536 ns (missed) | run 003 |
-| Setup, func, tt and ff | slack at least 0 | +1.698 ns, +2.155 ns | run 003 |
-| Hold, func, ss and ff | slack at least 0 | -0.509 ns, -0.198 ns (missed) | run 003 |
-| Shift mode, ss | slack at least 0 | -9.82 ns recovery from rst_n (missed) | run 003 |
-| Clock insertion delay, slow corner | at most 3.5 ns | 3.859 ns mean arrival (missed) | run 003, sign-off figure |
-| Clock skew | at most 0.6 ns | 1.669 ns (missed) | run 003, sign-off figure |
-| Transition, data | at most 1.0 ns | 5,810 pins over at ss (missed) | run 003 |
-| Transition, clock pins at typical | at most 150 ps (sign-off) | 580 ps (missed) | run 003 |
-| Static IR drop per rail | at most 3% | 0.074% | run 003 |
-| Trunk length on met3/met4 at double width | all | 816 segments on met1/met2 (missed) | run 003, trunk report |
-| DRC, LVS, router markers | none | 0, clean, 0 | run 003 |
-| Power at the workload | | 92.95 mW | run 003 |
-| Utilization | 46% at freeze | 46.20% placed, 47.75% routed | runs 002, 003 |
-| RTL coverage, lines / branches | 90% / 90% | 99.7% / 98.1% | run 003 |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | run 003 |
+| Corrected samples per cycle, per channel | at least 1.0 | 1.0 | run 006, bench `workload` |
+| Weight update interval | at most 4,096 cycles | 4,096 | run 006, bench `workload` |
+| Latency, raw code to corrected output | at most 11 cycles | 10 | run 006, bench `workload` |
+| Setup, func and shift, every corner, ss with aging and OCV | slack at least 0 | +0.024 ns at ss | run 006, sign-off |
+| Hold, func, ss and ff | slack at least 0 | met | run 006, sign-off |
+| Shift mode, recovery and removal | slack at least 0 | recovery met; removal -0.409 ns on 2 endpoints (missed) | run 006, sign-off |
+| Clock insertion delay, slow corner | at most 3.5 ns | 2.817 to 3.133 ns | run 006, own clock report |
+| Clock skew | at most 0.6 ns | 0.316 ns | run 006, own clock report |
+| Clock net transition, slow corner | at most 0.5 ns | 0.387 ns | run 006, own clock report |
+| Clock-pin slew at typical | at most 150 ps (sign-off) | 93 ps | run 006, own clock report; sign-off `clocks` met |
+| Transition, data | at most 1.0 ns | 182 pins over at ss, worst 1.626 ns (missed) | run 006, sign-off |
+| Static IR drop per rail | at most 3% | 0.060% | run 006, sign-off |
+| Trunk length on met3/met4 at double width | all | 9,687 um on met1/met2 (missed) | run 006, trunk report |
+| DRC, LVS, router markers | none | 1 npc.2, 2 opens and 2 shorts at probe cells, 0 (missed) | run 006, sign-off |
+| Power at the workload | | 84.40 mW | run 006, sign-off |
+| Utilization | 46% at freeze | 46.78% placed, 48.01% at global route | run 006 |
+| RTL coverage, lines / branches | 90% / 90% | 99.7% / 98.1% | run 006, sign-off |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | run 006, sign-off |
 
-Figures of run 003 are in `runs/signoff.csv`, written by `signoff run
---record`.
+The figures in `runs/signoff.csv` are still those of run 003; the next
+full run of the flow with the ECO rewrites them.
 
 ## What is closed and what is open
 
@@ -57,23 +62,30 @@ and a die of 2,439.38 x 1,632.00 um at 46% utilization (`doc/plan.rst`
 section 7.1). After the freeze an RTL change needs a reason from a report,
 a review or a failing test.
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the
-review table (`doc/design_review.rst`), the bit-exact model, the full RTL
-at CAL_STAGES = 4, the self-checking bench with eleven runs, the
-constraints for both modes, and the flow from synthesis to GDS, with scan
-stitching, the scripted clock trunk, routing and fill. On run 003 the
-bench, gate-level runs, equivalence, crossings, DRC, LVS, routing, power
-and IR drop pass.
+Closed: the specification, the review table, the bit-exact model, the
+full RTL at CAL_STAGES = 4, the self-checking bench, the constraints for
+both modes, and the flow from synthesis to GDS with scan stitching, the
+clock tree by region with gate clones (`doc/plan.rst` section 8.1), the
+scripted reset trees (section 8.3), repair in both modes, wire estimates
+calibrated against extraction (`runs/005_calibrated_rc.rst`), and the
+hand-off views (`make handoff`, `doc/integration.rst`, `views/`). On run
+006 setup, hold in the functional mode, clocks, antennas, IR drop, power,
+equivalence, gate-level runs, crossings, coverage and mutants pass, and
+the own clock report and reset X check pass. Mutant 92 survives in
+sign-off but is proved harmless at every port of the Farrow unit
+(`make proof-farrow`, `doc/plan.rst` section 11.2).
 
-Open, with their causes in `runs/003_first_full_pass.rst`: setup at the
-slow corner, hold at every corner, shift-mode reset timing, slew and
-capacitance, clock-pin slew and skew, one antenna net, and the trunk's
-layers. Their fix is the ECO stage on extracted parasitics and a layer
-range on the trunk nets. The design exceeds the planned size (57,571
-placed cells against 37,000, `doc/plan.rst` section 10), and the locked
-limit `cells` is twice the specification's plan (`signoff/pending`). The
-own clock report counts antenna diodes as clock pins. Two mutants survive
-with no port able to show them (`doc/plan.rst` section 11.2).
+Open, with causes in `runs/006_release_1_0.rst` and `signoff/pending`:
+the ECO stage loses the met3 run of the clk port net in its detailed route
+and stops at its own extraction, so `make` and `make signoff` stop there;
+data slew at 182 pins and shift-mode removal at two, which that ECO is
+meant to repair; two probe cells that the stitch stage took before it was
+corrected, which fail LVS and make the floorplan and scan-shift checks
+see two chains as broken on this database; one npc.2 DRC marker; and the
+trunk's met1 and met2 metal. A trunk routed by script and held through
+routing is kept on the branch `work/trunk`, outside the flow. The design
+exceeds the planned size (57,571 placed cells against 37,000,
+`doc/plan.rst` section 10).
 
 ## Tools
 
