@@ -16,7 +16,7 @@ all: gds
 #                                                 before it that is out of date
 #   place             through detailed placement (7_dplace.odb)
 #   ci-flow           synthesis through global placement (6_gplace.odb)
-#   cts               clock tree and repair after it (9_cts.odb), from CTS_FROM
+#   cts               clock tree and repair after it (9_cts.odb), from 8_stitch
 #   grt               global route, antennas and repair (10_grt.odb)
 #   route             detailed route (11_drt.odb)
 #   eco               timing ECO on the route's own extraction (12_eco.odb)
@@ -41,7 +41,7 @@ FLOW_RTL     := $(or $(shell python3 -c 'import json; print(" ".join(json.load(o
 endif
 FLOORPLAN_DB ?= $(FLOW_BUILD)/7_dplace.odb
 ROUTE_THREADS ?= 8
-CTS_FROM     ?= $(if $(wildcard $(FLOW_BUILD)/8_stitch.odb),8_stitch,7_dplace)
+CTS_FROM     ?= 8_stitch
 CLOCK_DB     ?= $(FLOW_BUILD)/final.odb
 TRUNK_DB     ?= $(FLOW_BUILD)/final.odb
 

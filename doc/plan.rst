@@ -478,6 +478,12 @@ to the chip. The macro supply pins are joined from met5. The static drop
 budget is 3% per rail at the workload's power, with each SRAM counted at
 3 mW.
 
+Some masters break npc.2 (0.27 um) when abutted, although each is clean
+alone. scripts/npc_pairs.py finds eighteen such pairs in the kit's
+layouts, and each has conb_1 on one side or and2_0 on the right. Every
+legalization therefore keeps one site clear on both sides of conb_1 and on
+the left of and2_0. Run 006 had one such marker, a buf_1 left of an and2_0.
+
 8 Clock tree and scan
 =====================
 

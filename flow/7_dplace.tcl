@@ -13,6 +13,9 @@ set_estimate_rc
 # ---------------------------------------------------------------------------
 # conb_1 next to some cells breaks npc.2, so it keeps one site clear on each side.
 set_placement_padding -masters $tie_cell -left 1 -right 1
+# and2_0 breaks npc.2 with eighteen masters on its left (buf_1 among them,
+# run 006), so it keeps one site clear on its left (plan 7.3).
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -345,6 +345,7 @@ estimate_parasitics -placement
 set_dont_use [get_lib_cells [lmap pattern $repair_dont_use { string cat */ $pattern }]]
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 detailed_placement
 check_placement -verbose
 global_connect

@@ -16,6 +16,7 @@ estimate_parasitics -placement
 read_corner_constraints func $repair_roles
 set_dont_use [get_lib_cells [lmap pattern $repair_dont_use { string cat */ $pattern }]]
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
