@@ -3,6 +3,9 @@
 # ---------------------------------------------------------------------------
 
 .PHONY: FORCE all
+
+# A stage that fails leaves no checkpoint that looks up to date.
+.DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
 # Every result of the flow, to the final GDS
@@ -198,7 +201,7 @@ flow-clean:
 .PHONY: ci cases unit bench model-long paths proof-farrow signoff
 
 signoff:
-	bash scripts/signoff_all.sh
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff_all.sh
 
 ci:
 	bash scripts/ci.sh

@@ -66,6 +66,71 @@ step_log "extracted [join [dict values $spef_files] {, }]"
 # routes, every other net keeps its extracted parasitics.
 open_checkpoint 11_drt
 set block [ord::get_db_block]
+
+# The clk port net can lose its met3 run in the ECO's detailed route
+# (RCX-0114 at the extraction after it). The loss is the router's: its
+# write-back keeps the port net's first met3 point and drops the run to the
+# feed buffer's via (run 006, three times). The port net's wire from 11_drt is therefore
+# kept in a wire of no net, and put back after each detailed route whose
+# copy of the net has other segments. Sign-off's DRC and LVS check the
+# result, and the extraction after the ECO stops on a port net without it.
+proc wire_segments {wire} {
+    set found {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set last ""
+    while 1 {
+        set opcode [$decoder next]
+        if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set layer [[$decoder getLayer] getName]
+            set last ""
+        } elseif {$opcode == $::odb::dbWireDecoder_JUNCTION} {
+            set layer [[$decoder getLayer] getName]
+            set last [$wire getCoord [$decoder getJunctionValue]]
+        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne "" && $point ne $last} { lappend found [list $layer {*}$last {*}$point] }
+            set last $point
+        } elseif {$opcode in [list $::odb::dbWireDecoder_TECH_VIA $::odb::dbWireDecoder_VIA]} {
+            lappend found [list via {*}$last]
+            set layer [[$decoder getLayer] getName]
+        }
+    }
+    return [lsort $found]
+}
+
+proc segment_length {segments layer} {
+    set total 0
+    foreach segment $segments {
+        lassign $segment name x0 y0 x1 y1
+        if {$name eq $layer} { incr total [expr {abs($x1 - $x0) + abs($y1 - $y0)}] }
+    }
+    return $total
+}
+
+set port_net [[$block findBTerm $clock_port] getNet]
+if {[$port_net getWire] eq "NULL"} { error "eco: the $clock_port port net has no wire in 11_drt" }
+set port_segments [wire_segments [$port_net getWire]]
+set port_copy [odb::dbWire_create $block 0]
+$port_copy append [$port_net getWire]
+
+proc restore_port_wire {} {
+    set net $::port_net
+    set wire [$net getWire]
+    set segments [expr {$wire eq "NULL" ? {} : [wire_segments $wire]}]
+    if {$segments eq $::port_segments} return
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    stage_log [format "the router changed the %s port net (met3 %.2f um, was %.2f um), its 11_drt wire is put back" \
+        $::clock_port [expr {[segment_length $segments met3] / double($dbu)}] \
+        [expr {[segment_length $::port_segments met3] / double($dbu)}]]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set wire [odb::dbWire_create $net 0]
+    $wire append $::port_copy
+    if {[wire_segments $wire] ne $::port_segments} { error "eco: the $::clock_port port net's wire could not be put back" }
+}
+
 define_corner_scenes $repair_roles
 reset_tree::define_shift_scenes $repair_roles
 set_estimate_rc
@@ -85,6 +150,7 @@ read_corner_constraints func $repair_roles
 load_parasitics $spef_files
 set_dont_use [get_lib_cells [lmap pattern $repair_dont_use { string cat */ $pattern }]]
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 clock_trunk::protect
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -111,36 +177,89 @@ set before [corner_slacks $repair_roles]
 step_log "before: [slack_text $before]"
 
 # ---------------------------------------------------------------------------
-# Repair
+# Rounds
 # ---------------------------------------------------------------------------
-# Fill comes out so that new and resized cells find room, and the placement
-# is recorded for the comparison after legalization.
-remove_fillers
-set placed [dict create]
-set connections [dict create]
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# Nets that repair changes are sized on wire-load estimates (EST-0027),
+# so a round can leave new slew misses once routed (run 007's test on run
+# 006: 129 slew pins before, 35 after one round). Each round therefore
+# ends with an extraction of the saved database, and another round runs
+# on it while any slack, slew or capacitance miss is left.
+set eco_rounds 3
+proc eco_misses {figures} {
+    set misses 0
+    foreach role $::repair_roles {
+        lassign [dict get $figures $role] setup setup_total hold hold_total
+        if {$setup < 0 || $hold < 0} { incr misses }
+    }
+    lassign [dict get $figures violations] slews caps
+    return [expr {$misses + $slews + $caps}]
 }
+
 proc net_pins {net} {
     return [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
 }
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set connections [$net getName] [net_pins $net]
+
+# The trunk's guides stay as 11_drt left them, and the clk port net keeps
+# its rule throughout: two runs that lifted the guides again, or took the
+# rule off every trunk net, lost the met3 run of the port net (RCX-0114).
+proc route_in_detail {} {
+    detailed_route -output_drc $::report_dir/12_eco.drc.rpt -verbose 1
+    restore_port_wire
+    return [drt::detailed_route_num_drvs]
 }
 
-# A probe cell that an earlier stage took by mistake is swapped for the
-# buffer of the same drive, since sign-off's LVS finds an open and a short
-# at each (run 006: two, on scan nets). Legalization and routing below
-# treat it as a resized cell.
-set probes 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match sky130_fd_sc_hd__probe_p_* $master]} continue
-    $inst swapMaster [[ord::get_db] findMaster [string map {probe_p buf} $master]]
-    incr probes
+# SRAM outputs over their capacitance limit
+# repair_design leaves an SRAM output pin over its load limit (run 006:
+# dout1[11] of the Q capture SRAM, 44.3 fF against 27.6, ten antenna
+# diodes on the net), so such a pin gets a buffer just outside the macro.
+proc macro_output_misses {} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set block [ord::get_db_block]
+    set found {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm $term_name]
+        if {$iterm ne "NULL" && [$iterm isOutputSignal] && $iterm ni $found} { lappend found $iterm }
+    }
+    return $found
 }
-stage_log "$probes probe cells swapped for buffers"
+
+proc buffer_macro_outputs {} {
+    set count 0
+    set step [ord::microns_to_dbu 3.0]
+    foreach iterm [macro_output_misses] {
+        set macro [[$iterm getInst] getBBox]
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set gaps [list [expr {$y - [$macro yMin]}] [expr {[$macro yMax] - $y}] [expr {$x - [$macro xMin]}] [expr {[$macro xMax] - $x}]]
+        set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+        switch $side {
+            0 { set y [expr {[$macro yMin] - $step}] }
+            1 { set y [expr {[$macro yMax] + $step}] }
+            2 { set x [expr {[$macro xMin] - $step}] }
+            3 { set x [expr {[$macro xMax] + $step}] }
+        }
+        set net [$iterm getNet]
+        set name [$net getName]
+        insert_buffer -net [get_nets $name] -buffer_cell sky130_fd_sc_hd__buf_4 \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name macro_out_buffer -net_name macro_out
+        stage_log "buffered [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+        incr count
+    }
+    return $count
+}
+
+set original [dict create]
+foreach inst [$block getInsts] {
+    dict set original [$inst getName] [[$inst getMaster] getName]
+}
 
 # The global router estimates the nets that repair changes. It must hold
 # the database's guides before incremental routing starts, or the
@@ -153,169 +272,219 @@ stage_log "$probes probe cells swapped for buffers"
 # the nets around it round after round.
 set grt_congestion_iterations 10
 set released_nets [lrange [clock_trunk::nets] 1 end]
-foreach net $released_nets { $net setNonDefaultRule NULL }
-if {![grt::have_routes]} { error "eco: 11_drt holds no route guides" }
 grt::set_allow_congestion 1
 grt::set_congestion_iterations $grt_congestion_iterations
-global_route -start_incremental
 
-# The gates' enable nets can need a buffer in front of the gate, which
-# repair_design refuses at a do-not-touch pin (RSZ-3006). It leaves clock
-# nets alone, so the gates are free while it runs, and a gate that it
-# resizes all the same goes back to its master.
-set gate_masters [lmap gate [clock_trunk::gates] { list $gate [$gate getMaster] }]
-foreach pair $gate_masters { [lindex $pair 0] setDoNotTouch 0 }
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
-foreach pair $gate_masters {
-    lassign $pair gate master
-    if {[$gate getMaster] ne $master} {
-        stage_log "repair_design resized [$gate getName], set back to [$master getName]"
-        $gate swapMaster $master
-    }
-}
-clock_trunk::protect
-step_log "repair_design done"
-repair_timing -setup -setup_margin $setup_margin_ns
-step_log "setup repair done"
-repair_timing -hold -hold_margin $hold_margin_ns
-step_log "hold repair done"
-reset_tree::repair 12_eco
-step_log "shift-mode repair done"
-set repaired [corner_slacks $repair_roles]
-step_log "after repair, estimated: [slack_text $repaired]"
+set latest $before
+set touched_total 0
+set round_figures {}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    step_log "round $round"
 
-# ---------------------------------------------------------------------------
-# Legalization
-# ---------------------------------------------------------------------------
-# Unchanged cells are locked, so that only new and resized ones move.
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name]} continue
-    if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
-
-# Nets whose pins changed or moved lose their wires and are routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched $name]} continue
-    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} { dict set touched $name $net }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-step_log "[dict size $touched] nets to route again"
-set congestion_file $report_dir/12_eco.congestion.rpt
-file delete $congestion_file
-global_route -end_incremental -allow_congestion -congestion_iterations $grt_congestion_iterations \
-    -congestion_report_file $congestion_file
-set overflow 0
-if {[file exists $congestion_file]} {
-    set channel [open $congestion_file r]
-    set overflow [regexp -all -line {bbox = } [read $channel]]
-    close $channel
-}
-step_log "incremental global route done, $overflow overflowing gcells"
-clock_trunk::apply_rule
-
-# ---------------------------------------------------------------------------
-# Detailed route and antennas
-# ---------------------------------------------------------------------------
-# Fill goes back before the router runs, since a decap cell placed after it
-# can end too close to a wire. The trunk's rule is off while diodes go in
-# (GRT-0183 next to its wide nets, as in 11_drt).
-# The trunk's guides stay as 11_drt left them, and the clk port net keeps
-# its rule throughout: two runs that lifted the guides again, or took the
-# rule off every trunk net, lost the met3 run of the port net (RCX-0114).
-proc route_in_detail {} {
-    detailed_route -output_drc $::report_dir/12_eco.drc.rpt -verbose 1
-    return [drt::detailed_route_num_drvs]
-}
-
-filler_placement $fill_masters
-global_connect
-set violations [route_in_detail]
-step_log "detailed route: $violations violations"
-
-set antenna_rounds 0
-while 1 {
-    set antennas [check_antennas -report_file $report_dir/12_eco.antenna.rpt]
-    if {$antennas == 0 || $antenna_rounds == 3} break
-    foreach net $::released_nets { $net setNonDefaultRule NULL }
+    # Repair
+    # Fill comes out so that new and resized cells find room, and the
+    # placement is recorded for the comparison after legalization.
     remove_fillers
-    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
+    set placed [dict create]
+    set connections [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set connections [$net getName] [net_pins $net]
+    }
+
+    # A probe cell that an earlier stage took by mistake is swapped for the
+    # buffer of the same drive, since sign-off's LVS finds an open and a
+    # short at each (run 006: two, on scan nets).
+    if {$round == 1} {
+        set probes 0
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![string match sky130_fd_sc_hd__probe_p_* $master]} continue
+            $inst swapMaster [[ord::get_db] findMaster [string map {probe_p buf} $master]]
+            incr probes
+        }
+        stage_log "$probes probe cells swapped for buffers"
+    }
+
+    foreach net $released_nets { $net setNonDefaultRule NULL }
+    if {![grt::have_routes]} { error "eco: no route guides before round $round" }
+    global_route -start_incremental
+    step_log "[buffer_macro_outputs] SRAM outputs buffered"
+
+    # The gates' enable nets can need a buffer in front of the gate, which
+    # repair_design refuses at a do-not-touch pin (RSZ-3006). It leaves
+    # clock nets alone, so the gates are free while it runs, and a gate
+    # that it resizes all the same goes back to its master.
+    set gate_masters [lmap gate [clock_trunk::gates] { list $gate [$gate getMaster] }]
+    foreach pair $gate_masters { [lindex $pair 0] setDoNotTouch 0 }
+    repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+    foreach pair $gate_masters {
+        lassign $pair gate master
+        if {[$gate getMaster] ne $master} {
+            stage_log "repair_design resized [$gate getName], set back to [$master getName]"
+            $gate swapMaster $master
+        }
+    }
+    clock_trunk::protect
+    step_log "repair_design done"
+    repair_timing -setup -setup_margin $setup_margin_ns
+    step_log "setup repair done"
+    repair_timing -hold -hold_margin $hold_margin_ns
+    step_log "hold repair done"
+    reset_tree::repair 12_eco
+    step_log "shift-mode repair done"
+    set repaired [corner_slacks $repair_roles]
+    step_log "after repair, estimated: [slack_text $repaired]"
+
+    # Legalization
+    # Unchanged cells are locked, so that only new and resized ones move.
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name]} continue
+        if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+
+    # Nets whose pins changed or moved lose their wires and are routed again.
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $touched $name]} continue
+        if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} { dict set touched $name $net }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    incr touched_total [dict size $touched]
+    step_log "[dict size $touched] nets to route again"
+    set congestion_file $report_dir/12_eco.congestion.rpt
+    file delete $congestion_file
+    global_route -end_incremental -allow_congestion -congestion_iterations $grt_congestion_iterations \
+        -congestion_report_file $congestion_file
+    set overflow 0
+    if {[file exists $congestion_file]} {
+        set channel [open $congestion_file r]
+        set overflow [regexp -all -line {bbox = } [read $channel]]
+        close $channel
+    }
+    step_log "incremental global route done, $overflow overflowing gcells"
     clock_trunk::apply_rule
+
+    # Detailed route and antennas
+    # Fill goes back before the router runs, since a decap cell placed
+    # after it can end too close to a wire. The trunk's rule is off while
+    # diodes go in (GRT-0183 next to its wide nets, as in 11_drt).
     filler_placement $fill_masters
     global_connect
     set violations [route_in_detail]
-    incr antenna_rounds
-    step_log "antenna round $antenna_rounds: $antennas nets before, $violations routing violations after"
+    step_log "detailed route: $violations violations"
+
+    set antenna_rounds 0
+    while 1 {
+        set antennas [check_antennas -report_file $report_dir/12_eco.antenna.rpt]
+        if {$antennas == 0 || $antenna_rounds == 3} break
+        foreach net $released_nets { $net setNonDefaultRule NULL }
+        remove_fillers
+        repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
+        clock_trunk::apply_rule
+        filler_placement $fill_masters
+        global_connect
+        set violations [route_in_detail]
+        incr antenna_rounds
+        step_log "antenna round $antenna_rounds: $antennas nets before, $violations routing violations after"
+    }
+
+    # Save and extract
+    # The copy of the port net's wire belongs to no net and is not saved.
+    odb::dbWire_destroy $port_copy
+    check_supplies
+    clock_trunk::fix
+    check_placement -verbose
+    if {![design_is_routed -verbose]} { error "eco: the design has unrouted nets" }
+    save_checkpoint 12_eco
+    set port_copy [odb::dbWire_create $block 0]
+    $port_copy append [$port_net getWire]
+
+    set after_files [extract_corners 12_eco $repair_roles]
+    load_parasitics $after_files
+    set latest [corner_slacks $repair_roles]
+    lappend round_figures [list $round $repaired $latest [dict size $touched] $overflow $violations $antennas $antenna_rounds]
+    step_log "round $round, extracted: [slack_text $latest], [join [dict get $latest violations] { slew and }] capacitance pins over the limit"
+    if {![eco_misses $latest]} break
 }
-check_supplies
-clock_trunk::fix
-check_placement -verbose
-if {![design_is_routed -verbose]} { error "eco: the design has unrouted nets" }
-save_checkpoint 12_eco
+odb::dbWire_destroy $port_copy
 
 # ---------------------------------------------------------------------------
 # Report
 # ---------------------------------------------------------------------------
-# The saved database is extracted again for the timing after the ECO.
-set after_files [extract_corners 12_eco $repair_roles]
-load_parasitics $after_files
-set after [corner_slacks $repair_roles]
-step_log "after: [slack_text $after]"
-
 set added 0
 set diodes 0
 set resized 0
 foreach inst [$block getInsts] {
     if {[is_fill $inst]} continue
     set name [$inst getName]
-    if {![dict exists $placed $name] && [[$inst getMaster] getName] eq $diode_cell} { incr diodes; continue }
-    if {![dict exists $placed $name]} { incr added; continue }
-    if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} { incr resized }
+    if {![dict exists $original $name] && [[$inst getMaster] getName] eq $diode_cell} { incr diodes; continue }
+    if {![dict exists $original $name]} { incr added; continue }
+    if {[dict get $original $name] ne [[$inst getMaster] getName]} { incr resized }
 }
-set report [open $report_dir/12_eco.txt w]
-puts $report "ECO on 11_drt with its own extraction (func)"
-puts $report [format "  %-34s %12d" "cells added" $added]
-puts $report [format "  %-34s %12d" "diodes added" $diodes]
-puts $report [format "  %-34s %12d" "cells resized" $resized]
-puts $report [format "  %-34s %12d" "nets routed again" [dict size $touched]]
-puts $report [format "  %-34s %12d" "overflowing gcells, global route" $overflow]
-puts $report [format "  %-34s %12d" "router violations" $violations]
-puts $report [format "  %-34s %12d" "nets failing the antenna rule" $antennas]
-puts $report [format "  %-34s %12d" "antenna repair rounds" $antenna_rounds]
-puts $report "\nSlack (ns): extracted before, estimated by the resizer, extracted after"
-puts $report [format "  %-14s %-16s %10s %10s %10s" corner check before repair after]
+
+set lines [list "ECO on 11_drt with its own extraction (func), [llength $round_figures] round(s)"]
+foreach {label value} [list \
+        "cells added" $added \
+        "diodes added" $diodes \
+        "cells resized" $resized \
+        "nets routed again" $touched_total] {
+    lappend lines [format "  %-34s %12d" $label $value]
+}
+lappend lines "" "By round"
+lappend lines [format "  %-6s %10s %10s %10s %10s %10s" round nets overflow "drc viol." antennas "ant. rnds"]
+foreach entry $round_figures {
+    lassign $entry round repaired extracted nets overflow violations antennas antenna_rounds
+    lappend lines [format "  %-6d %10d %10d %10d %10d %10d" $round $nets $overflow $violations $antennas $antenna_rounds]
+}
+
+set columns [list before]
+set sets [list $before]
+foreach entry $round_figures {
+    lassign $entry round repaired extracted
+    lappend columns "est. $round" "round $round"
+    lappend sets $repaired $extracted
+}
+set header [format "  %-14s %-16s" corner check]
+foreach column $columns { append header [format " %10s" $column] }
+lappend lines "" "Slack (ns): extracted before, estimated after each repair, extracted after each round" $header
 foreach role $repair_roles {
     foreach label {"setup WNS" "setup TNS" "hold WNS" "hold TNS"} index {0 1 2 3} {
-        set values [lmap figures [list $before $repaired $after] { lindex [dict get $figures $role] $index }]
-        puts $report [format "  %-14s %-16s %10.3f %10.3f %10.3f" [role_corner $role] $label {*}$values]
+        set line [format "  %-14s %-16s" [role_corner $role] $label]
+        foreach figures $sets { append line [format " %10.3f" [lindex [dict get $figures $role] $index]] }
+        lappend lines $line
     }
 }
 foreach label {"slew violations" "cap violations"} index {0 1} {
-    set values [lmap figures [list $before $repaired $after] { lindex [dict get $figures violations] $index }]
-    puts $report [format "  %-14s %-16s %10d %10d %10d" "" $label {*}$values]
+    set line [format "  %-14s %-16s" "" $label]
+    foreach figures $sets { append line [format " %10d" [lindex [dict get $figures violations] $index]] }
+    lappend lines $line
 }
-close $report
-
-set channel [open $report_dir/12_eco.txt r]
-puts [read $channel]
+set report_text "[join $lines \n]\n"
+set channel [open $report_dir/12_eco.txt w]
+puts -nonewline $channel $report_text
 close $channel
+puts -nonewline $report_text

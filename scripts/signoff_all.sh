@@ -47,7 +47,9 @@ tee -a "$LOGS/build.log" < "$BUILD/reports/12_eco.txt"
 # The hand-off views go first, since sign-off compares the committed ones
 # with them.
 step handoff make handoff
-step signoff signoff run signoff/katowice_cal.toml
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+step signoff signoff run signoff/katowice_cal.toml ${SIGNOFF_ARGS:-}
 step floorplan make check-floorplan FLOORPLAN_DB=$BUILD/final.odb
 step clock make clock-report CLOCK_DB=$BUILD/final.odb
 step trunk make trunk-report TRUNK_DB=$BUILD/final.odb
