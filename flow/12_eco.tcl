@@ -256,6 +256,77 @@ proc buffer_macro_outputs {} {
     return $count
 }
 
+# Slew misses that repair_design leaves
+# repair_design leaves pins over their slew limit behind a weak buffer
+# (run 007: 17 SRAM address pins up to 0.498 ns against 0.25, each behind
+# a clkbuf_1 about 15 um away) and on a long net of many antenna diodes.
+# A buffer of drive 1 or 2 there becomes a buf_4, and any other data
+# driver gets a buf_4 halfway to its loads (run 007: a buf_8 with 420 um
+# of wire and eleven diodes).
+proc odb_iterm {name} {
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} { return NULL }
+    set block [ord::get_db_block]
+    foreach candidate [list $inst_name [string map {[ \\[ ] \\]} $inst_name]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} { return [$inst findITerm $term_name] }
+    }
+    return NULL
+}
+
+proc slew_miss_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set found {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set iterm [odb_iterm $name]
+        if {$iterm eq "NULL"} { error "eco: no pin $name in the database" }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && $driver ni $found} { lappend found $driver }
+    }
+    return $found
+}
+
+proc mend_slew_misses {} {
+    set swapped 0
+    set buffered 0
+    set strong [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+    foreach driver [slew_miss_drivers] {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+        if {[regexp {__(clkinv|s?dlclkp)_} $master] || [regexp {^(clkbuf_[0-9]+_|clkload|clock_trunk_)} [$inst getName]]} continue
+        if {[regexp {^sky130_fd_sc_hd__(clk)?buf_[12]$} $master]} {
+            $inst swapMaster $strong
+            incr swapped
+        } else {
+            set net [$driver getNet]
+            lassign [$inst getLocation] x y
+            set sum_x 0
+            set sum_y 0
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                incr sum_x $load_x
+                incr sum_y $load_y
+                incr loads
+            }
+            if {!$loads} continue
+            set x [expr {($x + $sum_x / $loads) / 2}]
+            set y [expr {($y + $sum_y / $loads) / 2}]
+            insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_4 \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name slew_buffer -net_name slew_net
+            incr buffered
+        }
+    }
+    return "$swapped buffers swapped for buf_4, $buffered drivers buffered"
+}
+
 set original [dict create]
 foreach inst [$block getInsts] {
     dict set original [$inst getName] [[$inst getMaster] getName]
@@ -313,6 +384,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {![grt::have_routes]} { error "eco: no route guides before round $round" }
     global_route -start_incremental
     step_log "[buffer_macro_outputs] SRAM outputs buffered"
+    step_log "slew misses: [mend_slew_misses]"
 
     # The gates' enable nets can need a buffer in front of the gate, which
     # repair_design refuses at a do-not-touch pin (RSZ-3006). It leaves
