@@ -67,13 +67,14 @@ step_log "extracted [join [dict values $spef_files] {, }]"
 open_checkpoint 11_drt
 set block [ord::get_db_block]
 
-# The clk port net can lose its met3 run in the ECO's detailed route
-# (RCX-0114 at the extraction after it). The loss is the router's: its
-# write-back keeps the port net's first met3 point and drops the run to the
-# feed buffer's via (run 006, three times). The port net's wire from 11_drt is therefore
-# kept in a wire of no net, and put back after each detailed route whose
-# copy of the net has other segments. Sign-off's DRC and LVS check the
-# result, and the extraction after the ECO stops on a port net without it.
+# The ECO's detailed route drops parts of the trunk's wide-rule wires when
+# it writes them back. Run 006 lost the met3 run of the clk port net three
+# times (RCX-0114), and run 007's first ECO, which put back only that net,
+# left 75 trunk nets open with stubs under the minimum area. The router
+# keeps those wires in its own view, so no other net took their place
+# (no short in sign-off). Every trunk net's wire from 11_drt is therefore
+# kept in a wire of no net and put back after each detailed route that
+# changed it. Sign-off's routing check, DRC and LVS judge the result.
 proc wire_segments {wire} {
     set found {}
     set decoder [odb::dbWireDecoder]
@@ -110,26 +111,51 @@ proc segment_length {segments layer} {
     return $total
 }
 
-set port_net [[$block findBTerm $clock_port] getNet]
-if {[$port_net getWire] eq "NULL"} { error "eco: the $clock_port port net has no wire in 11_drt" }
-set port_segments [wire_segments [$port_net getWire]]
-set port_copy [odb::dbWire_create $block 0]
-$port_copy append [$port_net getWire]
-
-proc restore_port_wire {} {
-    set net $::port_net
-    set wire [$net getWire]
-    set segments [expr {$wire eq "NULL" ? {} : [wire_segments $wire]}]
-    if {$segments eq $::port_segments} return
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    stage_log [format "the router changed the %s port net (met3 %.2f um, was %.2f um), its 11_drt wire is put back" \
-        $::clock_port [expr {[segment_length $segments met3] / double($dbu)}] \
-        [expr {[segment_length $::port_segments met3] / double($dbu)}]]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    set wire [odb::dbWire_create $net 0]
-    $wire append $::port_copy
-    if {[wire_segments $wire] ne $::port_segments} { error "eco: the $::clock_port port net's wire could not be put back" }
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
 }
+
+proc keep_trunk_wires {} {
+    set ::trunk_copies [dict create]
+    foreach net [clock_trunk::nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} { error "eco: trunk net [$net getName] has no wire" }
+        set copy [odb::dbWire_create [ord::get_db_block] 0]
+        $copy append $wire
+        dict set ::trunk_copies [$net getName] [list $net $copy [wire_segments $wire] [net_pins $net]]
+    }
+}
+
+proc drop_trunk_copies {} {
+    dict for {name entry} $::trunk_copies { odb::dbWire_destroy [lindex $entry 1] }
+    set ::trunk_copies [dict create]
+}
+
+proc restore_trunk_wires {} {
+    set restored 0
+    set lost 0
+    dict for {name entry} $::trunk_copies {
+        lassign $entry net copy segments pins
+        if {[net_pins $net] ne $pins} {
+            stage_log "trunk net $name has new pins and keeps the router's wire"
+            continue
+        }
+        set wire [$net getWire]
+        set now [expr {$wire eq "NULL" ? {} : [wire_segments $wire]}]
+        if {$now eq $segments} continue
+        foreach layer {met3 met4} {
+            incr lost [expr {max(0, [segment_length $segments $layer] - [segment_length $now $layer])}]
+        }
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        set wire [odb::dbWire_create $net 0]
+        $wire append $copy
+        if {[wire_segments $wire] ne $segments} { error "eco: the wire of $name could not be put back" }
+        incr restored
+    }
+    stage_log [format "%d trunk nets changed by the router put back, %.1f um of met3 and met4 restored" \
+        $restored [expr {$lost / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+}
+keep_trunk_wires
 
 define_corner_scenes $repair_roles
 reset_tree::define_shift_scenes $repair_roles
@@ -195,16 +221,13 @@ proc eco_misses {figures} {
     return [expr {$misses + $slews + $caps}]
 }
 
-proc net_pins {net} {
-    return [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
-}
 
 # The trunk's guides stay as 11_drt left them, and the clk port net keeps
 # its rule throughout: two runs that lifted the guides again, or took the
 # rule off every trunk net, lost the met3 run of the port net (RCX-0114).
 proc route_in_detail {} {
     detailed_route -output_drc $::report_dir/12_eco.drc.rpt -verbose 1
-    restore_port_wire
+    restore_trunk_wires
     return [drt::detailed_route_num_drvs]
 }
 
@@ -262,7 +285,8 @@ proc buffer_macro_outputs {} {
 # a clkbuf_1 about 15 um away) and on a long net of many antenna diodes.
 # A buffer of drive 1 or 2 there becomes a buf_4, and any other data
 # driver gets a buf_4 halfway to its loads (run 007: a buf_8 with 420 um
-# of wire and eleven diodes).
+# of wire and eleven diodes). This runs after repair, since repair_design
+# sized such buffers down again in run 007.
 proc odb_iterm {name} {
     if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} { return NULL }
     set block [ord::get_db_block]
@@ -384,7 +408,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {![grt::have_routes]} { error "eco: no route guides before round $round" }
     global_route -start_incremental
     step_log "[buffer_macro_outputs] SRAM outputs buffered"
-    step_log "slew misses: [mend_slew_misses]"
 
     # The gates' enable nets can need a buffer in front of the gate, which
     # repair_design refuses at a do-not-touch pin (RSZ-3006). It leaves
@@ -408,6 +431,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     step_log "hold repair done"
     reset_tree::repair 12_eco
     step_log "shift-mode repair done"
+    step_log "slew misses: [mend_slew_misses]"
     set repaired [corner_slacks $repair_roles]
     step_log "after repair, estimated: [slack_text $repaired]"
 
@@ -485,15 +509,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
 
     # Save and extract
-    # The copy of the port net's wire belongs to no net and is not saved.
-    odb::dbWire_destroy $port_copy
+    # The copies of the trunk wires belong to no net and are not saved.
+    drop_trunk_copies
     check_supplies
     clock_trunk::fix
     check_placement -verbose
     if {![design_is_routed -verbose]} { error "eco: the design has unrouted nets" }
     save_checkpoint 12_eco
-    set port_copy [odb::dbWire_create $block 0]
-    $port_copy append [$port_net getWire]
+    keep_trunk_wires
 
     set after_files [extract_corners 12_eco $repair_roles]
     load_parasitics $after_files
@@ -502,7 +525,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     step_log "round $round, extracted: [slack_text $latest], [join [dict get $latest violations] { slew and }] capacitance pins over the limit"
     if {![eco_misses $latest]} break
 }
-odb::dbWire_destroy $port_copy
+drop_trunk_copies
 
 # ---------------------------------------------------------------------------
 # Report
