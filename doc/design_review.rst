@@ -288,3 +288,27 @@ the function.
      - minor
      - Row removed; the ceiling is stated in plan 10
      - ``signoff/pending``
+   * - 28
+     - A clean build skipped scan stitching
+     - The clock tree's starting checkpoint was chosen when make read the
+       Makefile, so an empty build folder took 7_dplace into the tree
+     - serious
+     - The tree always starts from 8_stitch
+     - run 007's build from an empty folder, floorplan and scan-shift
+       checks
+   * - 29
+     - Abutted cells break npc.2
+     - Run 006: one npc.2 marker at a buf_1 left of an and2_0; eighteen
+       master pairs do it (plan 7.3)
+     - minor
+     - and2_0 keeps one site clear on its left in every legalization,
+       as conb_1 does on both sides
+     - sign-off ``drc``
+   * - 30
+     - The ECO's detailed route drops parts of the trunk's wires
+     - Run 006: the clk port net lost its met3 run; run 007: 75 trunk
+       nets open with met3 and met4 stubs after the ECO
+     - serious
+     - The ECO puts back every trunk net's 11_drt wire after each
+       detailed route that changed it
+     - sign-off ``routing``, ``lvs``, ``parasitics``

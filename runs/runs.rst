@@ -100,3 +100,27 @@ report of the run. A dash marks a figure that the run did not record.
      - 501,520
      - 48.01% at global route
      - 006_release_1_0.rst
+   * - 007
+     - 91cf028 (ECO in rounds)
+     - routed, GDS, full sign-off
+     - +0.031
+     - 0
+     - +0.060
+     - 0
+     - 204 (trunk stubs)
+     - 65,785
+     - 502,401
+     - 48.24%
+     - 007_eco_rounds.rst
+   * - 008
+     - e5a5053 (release 1.1)
+     - routed, GDS, full sign-off
+     - +0.022
+     - 0
+     - +0.060
+     - 0
+     - 25 (trunk put back over signal wire)
+     - 65,822
+     - 502,377
+     - 48.24%
+     - 008_release_1_1.rst

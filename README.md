@@ -12,48 +12,50 @@ weights, back-end gain, offset, cubic term and timing skew. Configuration
 and status use a 32-bit APB slave on its own 40 MHz clock. The block is
 one flat level on sky130hd with six SRAM macros.
 
-![Routed design, run 006](runs/figures/routed.png)
+![Routed design, run 008](runs/figures/routed.png)
 
-The picture shows the routed design of run 006, from which release 1.0
+The picture shows the routed design of run 008, from which release 1.1
 is taken: the channel Q macro row in the south, the channel I row in the
 north, and the logic of both channels in the centre band between them,
 with the APB pins on the north edge and the ADC inputs on the west.
 
 ## Targets and results
 
-Release 1.0 is run 006 (flow at commit 41a73e1, record in
-`runs/006_release_1_0.rst`), taken from its routed database before the
-ECO stage, because that stage does not yet finish (see below). The
-sign-off command gave SIGNOFF FAIL on it: 22 checks passed, slack and
-electrical are open, and LVS, DRC, faults and record failed. The design
-is **not signed off**. Every miss stands in `signoff/pending` with its
-figure and cause. Timing into and out of the SRAMs is an estimate, because
-their Liberty views are typical only and their address and mask tables
-end at 0.04 ns of input slew (`doc/plan.rst` section 9).
+Release 1.1 is run 008 (flow at commit e5a5053, record in
+`runs/008_release_1_1.rst`), built by `make signoff` in a build folder
+that started empty. Its ECO stage ran as the stage's own command next to
+that folder and was taken in (the record says how). The sign-off command
+gave SIGNOFF FAIL: 24 checks passed, and routing, LVS and DRC fail at five
+places where a trunk wire that the ECO put back shorts to a signal wire
+(see below). The design is **not signed off**. Every miss stands in
+`signoff/pending` with its figure and cause. Timing into and out of the
+SRAMs is an estimate, because their Liberty views are typical only and
+their address and mask tables end at 0.04 ns of input slew
+(`doc/plan.rst` section 9).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Corrected samples per cycle, per channel | at least 1.0 | 1.0 | run 006, bench `workload` |
-| Weight update interval | at most 4,096 cycles | 4,096 | run 006, bench `workload` |
-| Latency, raw code to corrected output | at most 11 cycles | 10 | run 006, bench `workload` |
-| Setup, func and shift, every corner, ss with aging and OCV | slack at least 0 | +0.024 ns at ss | run 006, sign-off |
-| Hold, func, ss and ff | slack at least 0 | met | run 006, sign-off |
-| Shift mode, recovery and removal | slack at least 0 | recovery met; removal -0.409 ns on 2 endpoints (missed) | run 006, sign-off |
-| Clock insertion delay, slow corner | at most 3.5 ns | 2.817 to 3.133 ns | run 006, own clock report |
-| Clock skew | at most 0.6 ns | 0.316 ns | run 006, own clock report |
-| Clock net transition, slow corner | at most 0.5 ns | 0.387 ns | run 006, own clock report |
-| Clock-pin slew at typical | at most 150 ps (sign-off) | 93 ps | run 006, own clock report; sign-off `clocks` met |
-| Transition, data | at most 1.0 ns | 182 pins over at ss, worst 1.626 ns (missed) | run 006, sign-off |
-| Static IR drop per rail | at most 3% | 0.060% | run 006, sign-off |
-| Trunk length on met3/met4 at double width | all | 9,687 um on met1/met2 (missed) | run 006, trunk report |
-| DRC, LVS, router markers | none | 1 npc.2, 2 opens and 2 shorts at probe cells, 0 (missed) | run 006, sign-off |
-| Power at the workload | | 84.40 mW | run 006, sign-off |
-| Utilization | 46% at freeze | 46.78% placed, 48.01% at global route | run 006 |
-| RTL coverage, lines / branches | 90% / 90% | 99.7% / 98.1% | run 006, sign-off |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | run 006, sign-off |
+| Corrected samples per cycle, per channel | at least 1.0 | 1.0 | run 008, bench `workload` |
+| Weight update interval | at most 4,096 cycles | 4,096 | run 008, bench `workload` |
+| Latency, raw code to corrected output | at most 11 cycles | 10 | run 008, bench `workload` |
+| Setup, func and shift, every corner, ss with aging and OCV | slack at least 0 | +0.022 ns at ss | run 008, sign-off |
+| Hold, func and shift, every corner | slack at least 0 | +0.060 ns | run 008, sign-off |
+| Shift mode, recovery and removal | slack at least 0 | met | run 008, sign-off |
+| Clock insertion delay, slow corner | at most 3.5 ns | 2.733 to 3.060 ns | run 008, own clock report |
+| Clock skew | at most 0.6 ns | 0.326 ns | run 008, own clock report |
+| Clock net transition, slow corner | at most 0.5 ns | 0.362 ns | run 008, own clock report |
+| Clock-pin slew at typical | at most 150 ps (sign-off) | 92 ps (114 ps in sign-off) | run 008, own clock report and sign-off `clocks` |
+| Transition and capacitance, data | at most 1.0 ns | met | run 008, sign-off |
+| SRAM address slew (plan section 9) | at most 0.25 ns | 20 pins at 0.250 to 0.412 ns (missed) | run 008, ECO report |
+| Static IR drop per rail | at most 3% | 0.060% (vccd1), 0.051% (vssd1) | run 008, sign-off |
+| Trunk length on met3/met4 at double width | all | 9,885 um on met1/met2 (missed) | run 008, trunk report |
+| DRC, LVS, router markers | none | 25 spacing markers, 5 shorts, 41 markers (missed) | run 008, sign-off |
+| Power at the workload | | 84.47 mW | run 008, sign-off |
+| Utilization | 46% at freeze | 46.78% placed, 48.24% final | run 008 |
+| RTL coverage, lines / branches | 90% / 90% | 99.7% / 98.1% | run 008, sign-off |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | run 008, sign-off |
 
-The figures in `runs/signoff.csv` are still those of run 003; the next
-full run of the flow with the ECO rewrites them.
+The figures in `runs/signoff.csv` are run 008's (`--record`).
 
 ## What is closed and what is open
 
@@ -67,25 +69,30 @@ full RTL at CAL_STAGES = 4, the self-checking bench, the constraints for
 both modes, and the flow from synthesis to GDS with scan stitching, the
 clock tree by region with gate clones (`doc/plan.rst` section 8.1), the
 scripted reset trees (section 8.3), repair in both modes, wire estimates
-calibrated against extraction (`runs/005_calibrated_rc.rst`), and the
-hand-off views (`make handoff`, `doc/integration.rst`, `views/`). On run
-006 setup, hold in the functional mode, clocks, antennas, IR drop, power,
-equivalence, gate-level runs, crossings, coverage and mutants pass, and
-the own clock report and reset X check pass. Mutant 92 survives in
-sign-off but is proved harmless at every port of the Farrow unit
-(`make proof-farrow`, `doc/plan.rst` section 11.2).
+calibrated against extraction (`runs/005_calibrated_rc.rst`), the ECO in
+the main chain on the flow's own extraction, in up to three rounds
+(`runs/007_eco_rounds.rst`), and the hand-off views (`make handoff`,
+`doc/integration.rst`, `views/`). On run 008 setup, hold and the shift
+mode's recovery and removal at every corner, electrical, clocks,
+antennas, IR drop, power, equivalence, gate-level runs, crossings,
+coverage and mutants pass, and the own clock report, floorplan check,
+scan shift and reset X check pass. Mutant 92 survives in sign-off but is
+proved harmless at every port of the Farrow unit (`make proof-farrow`,
+`doc/plan.rst` section 11.2).
 
-Open, with causes in `runs/006_release_1_0.rst` and `signoff/pending`:
-the ECO stage loses the met3 run of the clk port net in its detailed route
-and stops at its own extraction, so `make` and `make signoff` stop there;
-data slew at 182 pins and shift-mode removal at two, which that ECO is
-meant to repair; two probe cells that the stitch stage took before it was
-corrected, which fail LVS and make the floorplan and scan-shift checks
-see two chains as broken on this database; one npc.2 DRC marker; and the
-trunk's met1 and met2 metal. A trunk routed by script and held through
-routing is kept on the branch `work/trunk`, outside the flow. The design
-exceeds the planned size (57,571 placed cells against 37,000,
-`doc/plan.rst` section 10).
+Open, with causes in `runs/008_release_1_1.rst` and `signoff/pending`:
+the ECO's detailed router damages the trunk's wide-rule wires when it
+writes them back (85 nets each time); the ECO puts them back, but at five
+places the router had moved a trunk wire and routed a signal net over its
+old path, which gives 5 LVS shorts and the routing and DRC markers. The
+fix is to hold the trunk as special nets through the ECO's routing. The
+trunk also keeps 9,885 um of met1 and met2 from the routers' pin access;
+a trunk wired by script and held through routing is on the branch
+`work/trunk2`, outside the flow, because it lost 11 nets in an antenna
+round and left 6 routing markers. Twenty SRAM address pins exceed the
+plan's 0.25 ns bound, which sign-off does not judge. The design exceeds
+the planned size (57,571 placed cells against 37,000, `doc/plan.rst`
+section 10).
 
 ## Tools
 
