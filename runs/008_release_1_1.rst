@@ -23,7 +23,11 @@ verdict line is given below. The block is not signed off.
 Slack and electrical failed only because their pending rows had nothing
 left under them, rebuilt compared the views of run 006, and record wrote
 this run's figures (``--record``). Those rows are gone and the views are
-committed. What is left is the trunk: shorts and spacing markers between
+committed. A run of the sign-off command with ``--only
+rebuilt,record,slack,electrical,routing,faults`` at commit 8bbfbee then
+gave rebuilt, record, slack and electrical PASS and routing and faults
+OPEN (SIGNOFF PARTIAL). No full run was made at that commit, so the
+verdict of the release stays the one above. What is left is the trunk: shorts and spacing markers between
 restored trunk wires and rerouted signal wires (section 4), and the
 trunk's met1 and met2 metal (section 5).
 

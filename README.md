@@ -55,7 +55,11 @@ their address and mask tables end at 0.04 ns of input slew
 | RTL coverage, lines / branches | 90% / 90% | 99.7% / 98.1% | run 008, sign-off |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | run 008, sign-off |
 
-The figures in `runs/signoff.csv` are run 008's (`--record`).
+The figures in `runs/signoff.csv` are run 008's (`--record`). Slack,
+electrical, rebuilt and record failed in that run only for bookkeeping
+(pending rows with nothing left under them, the views of run 006, the
+figures being written), and passed in a partial sign-off run once the
+pending list and views were committed; no full run was made since.
 
 ## What is closed and what is open
 
