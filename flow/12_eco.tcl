@@ -447,11 +447,13 @@ proc mend_slew_misses {} {
 # grade's bound although repair saw it met on estimates (run 008: 20 pins
 # from 0.250 to 0.412 ns after three rounds, each behind a small buffer
 # that repair_design had sized down again after the mend above). So each
-# round first reads the extracted slew at every SRAM input pin, and one
-# over the bound less the repair margin gets a stronger driver: a buffer
-# of drive 1 or 2 becomes a buf_4, a buf_4 a buf_8, and any other driver
-# gets a buf_4 3 um outside the macro. The new driver is do-not-touch for
-# the rest of the ECO, so that repair can't size it down.
+# round after the first reads the extracted slew at every SRAM input pin,
+# and one over the bound less the repair margin gets a stronger driver: a
+# buffer of drive 1 or 2 becomes a buf_4, a buf_4 a buf_8, and any other
+# driver gets a buf_4 3 um outside the macro. The new driver is
+# do-not-touch for the rest of the ECO, so that repair can't size it down.
+# The first round leaves these pins to repair_design, since 11_drt has
+# about 210 of them over the bound (run 009's first try buffered 167).
 set mended_drivers {}
 
 proc mend_macro_inputs {} {
@@ -562,7 +564,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {![grt::have_routes]} { error "eco: no route guides before round $round" }
     global_route -start_incremental
     step_log "[buffer_macro_outputs] SRAM outputs buffered"
-    step_log [mend_macro_inputs]
+    if {$round > 1} { step_log [mend_macro_inputs] }
 
     # The gates' enable nets can need a buffer in front of the gate, which
     # repair_design refuses at a do-not-touch pin (RSZ-3006). It leaves
