@@ -241,9 +241,11 @@ proc eco_misses {figures} {
 # with 300 nets unrouted left 3 met1 spacing markers between trunk nets
 # and clock gates' enable nets after 64 iterations). So the held route
 # stops at held_iterations, and where markers are left, the trunk nets
-# named in them lose their wires and are routed again in a second pass,
-# with every other trunk net still held. Their new wires replace the
-# kept ones, and the patches are read again from a DEF. The router
+# named in them are left to the router in a second pass, with every
+# other trunk net still held. Their wires as the router leaves them
+# replace the kept ones, and the patches are read again from a DEF. A
+# freed net keeps its wire, since its guides, lifted to met3 and met4 in
+# 11_drt, don't reach its pins (DRT-0218 on run 009's first try). The router
 # crashes writing access points back (signal 11 in
 # updateDbAccessPoints) unless the held nets' pins lose theirs first.
 set held_iterations 20
@@ -290,11 +292,7 @@ proc route_in_detail {} {
             set net [lindex [dict get $::trunk_copies $name] 0]
             if {$net in $hold} { lappend freed $net }
         }
-        foreach net $freed {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-        stage_log "[llength $freed] trunk nets in routing markers routed again: [join [lmap net $freed { $net getName }] {, }]"
+        stage_log "[llength $freed] trunk nets in routing markers left to the router: [join [lmap net $freed { $net getName }] {, }]"
         set still {}
         foreach net $hold { if {$net ni $freed} { lappend still $net } }
         set violations [route_held $still ""]
