@@ -139,7 +139,10 @@ proc trunk_hold::release {} {
         set wire [odb::dbWire_create $net 0]
         $wire append $copy
         odb::dbWire_destroy $copy
-        foreach entry $guides {
+        # A new guide goes to the head of the net's list, and the router
+        # reads the list in order (DRT-0218 on a net whose guides were
+        # put back in reverse), so they are created last to first.
+        foreach entry [lreverse $guides] {
             lassign $entry layer via_layer xl yl xh yh congested jumper connected
             set box [odb::Rect]
             $box init $xl $yl $xh $yh
