@@ -237,17 +237,16 @@ proc eco_misses {figures} {
 # rule off every trunk net, lost the met3 run of the port net (RCX-0114).
 # A trunk net with new pins (none so far) is routed like any other net.
 # The router gives the pins of a cell with a held clock pin access points
-# that may clash with that pin's held metal (a test on run 008's 11_drt
-# with 300 nets unrouted left 3 met1 spacing markers between trunk nets
-# and clock gates' enable nets after 64 iterations). So the held route
-# stops at held_iterations, and where markers are left, the trunk nets
-# named in them are left to the router in a second pass, with every
-# other trunk net still held. Their wires as the router leaves them
-# replace the kept ones, and the patches are read again from a DEF. A
-# freed net keeps its wire, since its guides, lifted to met3 and met4 in
-# 11_drt, don't reach its pins (DRT-0218 on run 009's first try). The router
-# crashes writing access points back (signal 11 in
-# updateDbAccessPoints) unless the held nets' pins lose theirs first.
+# that can clash with that pin's held metal: a test on run 008's 11_drt
+# with 300 nets unrouted, and each of run 009's held routes, left 3 met1
+# spacing markers between trunk nets and clock gates' enable nets, which
+# 64 iterations did not clear. So the held route stops at
+# held_iterations, and markers left on trunk nets are reported. Routing
+# those trunk nets again in a second pass failed: their pins had lost
+# their access points for the held route, and the router found them
+# outside the guides (DRT-0215, DRT-0218). The router crashes writing
+# access points back (signal 11 in updateDbAccessPoints) unless the held
+# nets' pins lose theirs first.
 set held_iterations 20
 
 proc marker_nets {file} {
@@ -264,60 +263,28 @@ proc marker_nets {file} {
     return $found
 }
 
-proc route_held {nets iterations} {
-    set held [trunk_hold::hold $nets]
-    foreach net $nets {
-        foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
-    }
-    set options {}
-    if {$iterations ne ""} { set options [list -droute_end_iter $iterations] }
-    detailed_route -output_drc $::report_dir/12_eco.drc.rpt -verbose 1 {*}$options
-    set violations [drt::detailed_route_num_drvs]
-    stage_log "[trunk_hold::release] of $held held trunk nets released, $violations routing violations"
-    return $violations
-}
-
 proc route_in_detail {} {
     set hold {}
     dict for {name entry} $::trunk_copies {
         lassign $entry net copy segments pins
         if {[net_pins $net] eq $pins} { lappend hold $net }
     }
-    set violations [route_held $hold $::held_iterations]
+    set held [trunk_hold::hold $hold]
+    foreach net $hold {
+        foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
+    }
+    detailed_route -output_drc $::report_dir/12_eco.drc.rpt -verbose 1 -droute_end_iter $::held_iterations
+    set violations [drt::detailed_route_num_drvs]
+    stage_log "[trunk_hold::release] of $held held trunk nets released, $violations routing violations"
     if {$violations} {
-        set block [ord::get_db_block]
-        set freed {}
-        foreach name [marker_nets $::report_dir/12_eco.drc.rpt] {
-            if {![dict exists $::trunk_copies $name]} continue
-            set net [lindex [dict get $::trunk_copies $name] 0]
-            if {$net in $hold} { lappend freed $net }
-        }
-        stage_log "[llength $freed] trunk nets in routing markers left to the router: [join [lmap net $freed { $net getName }] {, }]"
-        set still {}
-        foreach net $hold { if {$net ni $freed} { lappend still $net } }
-        set violations [route_held $still ""]
-        if {[llength $freed]} {
-            foreach net $freed {
-                set name [$net getName]
-                lassign [dict get $::trunk_copies $name] net copy segments pins
-                odb::dbWire_destroy $copy
-                set wire [$net getWire]
-                if {$wire eq "NULL"} { error "eco: trunk net $name was not routed again" }
-                set copy [odb::dbWire_create $block 0]
-                $copy append $wire
-                dict set ::trunk_copies $name [list $net $copy [wire_segments $wire] [net_pins $net]]
-                lappend ::trunk_rerouted $name
-            }
-            set def_file $::build_dir/12_eco.trunk.def
-            write_def $def_file
-            stage_log "[trunk_hold::read_patches $def_file [dict keys $::trunk_copies]] trunk patches read again"
-            file delete $def_file
-        }
+        set named [lmap name [marker_nets $::report_dir/12_eco.drc.rpt] {
+            expr {[dict exists $::trunk_copies $name] ? $name : [continue]}
+        }]
+        stage_log "trunk nets in routing markers: [join $named {, }]"
     }
     incr ::trunk_put_back [restore_trunk_wires]
     return $violations
 }
-set trunk_rerouted {}
 set trunk_put_back 0
 
 # SRAM outputs over their capacitance limit
@@ -703,8 +670,7 @@ foreach {label value} [list \
         "cells resized" $resized \
         "nets routed again" $touched_total \
         "SRAM input drivers mended" [llength $mended_drivers] \
-        "trunk nets put back after a route" $trunk_put_back \
-        "trunk nets routed again (markers)" [llength [lsort -unique $trunk_rerouted]]] {
+        "trunk nets put back after a route" $trunk_put_back] {
     lappend lines [format "  %-34s %12d" $label $value]
 }
 lappend lines "" "By round"
