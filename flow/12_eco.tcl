@@ -246,7 +246,9 @@ proc eco_misses {figures} {
 # their access points for the held route, and the router found them
 # outside the guides (DRT-0215, DRT-0218). The router crashes writing
 # access points back (signal 11 in updateDbAccessPoints) unless the held
-# nets' pins lose theirs first.
+# nets' pins lose theirs first, so every pin gets access points again
+# once the trunk is released; without them a trunk net that an antenna
+# diode joins stops the next route in the same way.
 set held_iterations 20
 
 proc marker_nets {file} {
@@ -276,6 +278,7 @@ proc route_in_detail {} {
     detailed_route -output_drc $::report_dir/12_eco.drc.rpt -verbose 1 -droute_end_iter $::held_iterations
     set violations [drt::detailed_route_num_drvs]
     stage_log "[trunk_hold::release] of $held held trunk nets released, $violations routing violations"
+    pin_access
     if {$violations} {
         set named [lmap name [marker_nets $::report_dir/12_eco.drc.rpt] {
             expr {[dict exists $::trunk_copies $name] ? $name : [continue]}
