@@ -251,6 +251,12 @@ proc eco_misses {figures} {
 # diode joins stops the next route in the same way.
 set held_iterations 20
 
+# The rule's spacing shapes (trunk_hold.tcl) are left out. With them, the
+# held route of run 009's first antenna round stopped at 477 met3 spacing
+# markers for fifteen iterations, although the round's main route had
+# cleared 3,160 down to 3.
+set trunk_hold::keep_spacing 0
+
 proc marker_nets {file} {
     set found {}
     if {![file exists $file]} { return $found }
