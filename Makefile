@@ -154,7 +154,7 @@ $(FLOW_BUILD)/11_drt.odb: $(FLOW_STAMPS)/11_drt
 
 # 12_eco writes the extraction of 11_drt.odb and of 12_eco.odb, and
 # 13_final reads the second for its timing summary.
-$(FLOW_STAMPS)/12_eco: flow/12_eco.tcl flow/trunk_hold.tcl $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/11_drt.odb FORCE
+$(FLOW_STAMPS)/12_eco: flow/12_eco.tcl $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/11_drt.odb FORCE
 	$(flow_stamp)
 $(FLOW_BUILD)/12_eco.odb: $(FLOW_STAMPS)/12_eco
 	$(call flow_run,12_eco,$(OPENROAD_PNR) flow/12_eco.tcl)

@@ -4,7 +4,6 @@
 source [file join [file dirname [info script]] session.tcl]
 source $flow_dir/clock_trunk.tcl
 source $flow_dir/reset_tree.tcl
-source $flow_dir/trunk_hold.tcl
 set_thread_count $stage_threads
 set started [clock seconds]
 
@@ -68,22 +67,14 @@ step_log "extracted [join [dict values $spef_files] {, }]"
 open_checkpoint 11_drt
 set block [ord::get_db_block]
 
-# The ECO's detailed route redraws trunk wires near the nets that it
-# routes. Run 006 lost the met3 run of the clk port net three times
-# (RCX-0114); run 007 left 75 trunk nets open; run 008 put every trunk
-# net's 11_drt wire back after each detailed route, but the router had
-# moved signal wires onto the trunk's old paths, and sign-off found 5
-# shorts. So the trunk is now held as fixed metal while the router runs
-# (trunk_hold.tcl): each trunk net is special, with its exact shapes and
-# the rule's spacing, and gets its 11_drt wire back afterwards. The
-# router's patches come from a DEF of 11_drt. Every trunk net's wire is
-# also kept in a wire of no net, and after each detailed route the wires
-# are compared with it; a changed one is put back and counted, which
-# should not happen with the hold.
-write_def $build_dir/12_eco.11_drt.def
-stage_log "[trunk_hold::read_patches $build_dir/12_eco.11_drt.def [lmap net [clock_trunk::nets] { $net getName }]] trunk patches read from 12_eco.11_drt.def"
-file delete $build_dir/12_eco.11_drt.def
-
+# The ECO's detailed route drops parts of the trunk's wide-rule wires when
+# it writes them back. Run 006 lost the met3 run of the clk port net three
+# times (RCX-0114), and run 007's first ECO, which put back only that net,
+# left 75 trunk nets open with stubs under the minimum area. The router
+# keeps those wires in its own view, so no other net took their place
+# (no short in sign-off). Every trunk net's wire from 11_drt is therefore
+# kept in a wire of no net and put back after each detailed route that
+# changed it. Sign-off's routing check, DRC and LVS judge the result.
 proc wire_segments {wire} {
     set found {}
     set decoder [odb::dbWireDecoder]
@@ -163,7 +154,6 @@ proc restore_trunk_wires {} {
     }
     stage_log [format "%d trunk nets changed by the router put back, %.1f um of met3 and met4 restored" \
         $restored [expr {$lost / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
-    return $restored
 }
 keep_trunk_wires
 
@@ -235,66 +225,11 @@ proc eco_misses {figures} {
 # The trunk's guides stay as 11_drt left them, and the clk port net keeps
 # its rule throughout: two runs that lifted the guides again, or took the
 # rule off every trunk net, lost the met3 run of the port net (RCX-0114).
-# A trunk net with new pins (none so far) is routed like any other net.
-# The router gives the pins of a cell with a held clock pin access points
-# that can clash with that pin's held metal: a test on run 008's 11_drt
-# with 300 nets unrouted, and each of run 009's held routes, left 3 met1
-# spacing markers between trunk nets and clock gates' enable nets, which
-# 64 iterations did not clear. So the held route stops at
-# held_iterations, and markers left on trunk nets are reported. Routing
-# those trunk nets again in a second pass failed: their pins had lost
-# their access points for the held route, and the router found them
-# outside the guides (DRT-0215, DRT-0218). The router crashes writing
-# access points back (signal 11 in updateDbAccessPoints) unless the held
-# nets' pins lose theirs first, so every pin gets access points again
-# once the trunk is released; without them a trunk net that an antenna
-# diode joins stops the next route in the same way.
-set held_iterations 20
-
-# The rule's spacing shapes (trunk_hold.tcl) are left out. With them, the
-# held route of run 009's first antenna round stopped at 477 met3 spacing
-# markers for fifteen iterations, although the round's main route had
-# cleared 3,160 down to 3.
-set trunk_hold::keep_spacing 0
-
-proc marker_nets {file} {
-    set found {}
-    if {![file exists $file]} { return $found }
-    set channel [open $file r]
-    foreach line [split [read $channel] "\n"] {
-        if {![regexp {^\s*srcs:} $line]} continue
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-            if {$name ni $found} { lappend found $name }
-        }
-    }
-    close $channel
-    return $found
-}
-
 proc route_in_detail {} {
-    set hold {}
-    dict for {name entry} $::trunk_copies {
-        lassign $entry net copy segments pins
-        if {[net_pins $net] eq $pins} { lappend hold $net }
-    }
-    set held [trunk_hold::hold $hold]
-    foreach net $hold {
-        foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
-    }
-    detailed_route -output_drc $::report_dir/12_eco.drc.rpt -verbose 1 -droute_end_iter $::held_iterations
-    set violations [drt::detailed_route_num_drvs]
-    stage_log "[trunk_hold::release] of $held held trunk nets released, $violations routing violations"
-    pin_access
-    if {$violations} {
-        set named [lmap name [marker_nets $::report_dir/12_eco.drc.rpt] {
-            expr {[dict exists $::trunk_copies $name] ? $name : [continue]}
-        }]
-        stage_log "trunk nets in routing markers: [join $named {, }]"
-    }
-    incr ::trunk_put_back [restore_trunk_wires]
-    return $violations
+    detailed_route -output_drc $::report_dir/12_eco.drc.rpt -verbose 1
+    restore_trunk_wires
+    return [drt::detailed_route_num_drvs]
 }
-set trunk_put_back 0
 
 # SRAM outputs over their capacitance limit
 # repair_design leaves an SRAM output pin over its load limit (run 006:
@@ -416,71 +351,6 @@ proc mend_slew_misses {} {
     return "$swapped buffers swapped for buf_4, $buffered drivers buffered"
 }
 
-# SRAM input pins near their slew bound
-# The extracted slew at an SRAM address or mask pin can end over the
-# grade's bound although repair saw it met on estimates (run 008: 20 pins
-# from 0.250 to 0.412 ns after three rounds, each behind a small buffer
-# that repair_design had sized down again after the mend above). So each
-# round after the first reads the extracted slew at every SRAM input pin,
-# and one over the bound less the repair margin gets a stronger driver: a
-# buffer of drive 1 or 2 becomes a buf_4, a buf_4 a buf_8, and any other
-# driver gets a buf_4 3 um outside the macro. The new driver is
-# do-not-touch for the rest of the ECO, so that repair can't size it down.
-# The first round leaves these pins to repair_design, since 11_drt has
-# about 210 of them over the bound (run 009's first try buffered 167).
-set mended_drivers {}
-
-proc mend_macro_inputs {} {
-    set bound [expr {$grade::sram_slew_ns * (1.0 - $::repair_margin / 100.0)}]
-    set step [ord::microns_to_dbu 3.0]
-    set swapped 0
-    set buffered 0
-    set worst 0.0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            set slew [get_property [get_pins [$iterm getName]] slew_max]
-            set worst [expr {max($worst, $slew)}]
-            if {$slew <= $bound} continue
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} continue
-            set driver_inst [$driver getInst]
-            if {[$driver_inst isDoNotTouch]} continue
-            set master [[$driver_inst getMaster] getName]
-            if {[regexp {^sky130_fd_sc_hd__(clk)?buf_[12]$} $master]} {
-                $driver_inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-                incr swapped
-            } elseif {[regexp {^sky130_fd_sc_hd__(clk)?buf_4$} $master]} {
-                $driver_inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
-                incr swapped
-            } else {
-                set macro [$inst getBBox]
-                set pin [$iterm getBBox]
-                set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-                set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-                set gaps [list [expr {$y - [$macro yMin]}] [expr {[$macro yMax] - $y}] [expr {$x - [$macro xMin]}] [expr {[$macro xMax] - $x}]]
-                switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
-                    0 { set y [expr {[$macro yMin] - $step}] }
-                    1 { set y [expr {[$macro yMax] + $step}] }
-                    2 { set x [expr {[$macro xMin] - $step}] }
-                    3 { set x [expr {[$macro xMax] + $step}] }
-                }
-                insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_4 \
-                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                    -buffer_name macro_in_buffer -net_name macro_in
-                set driver_inst [[[$iterm getNet] getFirstOutput] getInst]
-                incr buffered
-            }
-            $driver_inst setDoNotTouch 1
-            lappend ::mended_drivers $driver_inst
-        }
-    }
-    return [format "worst SRAM input slew %.3f ns, bound %.3f ns: %d drivers made stronger, %d buffered" $worst $bound $swapped $buffered]
-}
-
 set original [dict create]
 foreach inst [$block getInsts] {
     dict set original [$inst getName] [[$inst getMaster] getName]
@@ -538,7 +408,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {![grt::have_routes]} { error "eco: no route guides before round $round" }
     global_route -start_incremental
     step_log "[buffer_macro_outputs] SRAM outputs buffered"
-    if {$round > 1} { step_log [mend_macro_inputs] }
 
     # The gates' enable nets can need a buffer in front of the gate, which
     # repair_design refuses at a do-not-touch pin (RSZ-3006). It leaves
@@ -677,9 +546,7 @@ foreach {label value} [list \
         "cells added" $added \
         "diodes added" $diodes \
         "cells resized" $resized \
-        "nets routed again" $touched_total \
-        "SRAM input drivers mended" [llength $mended_drivers] \
-        "trunk nets put back after a route" $trunk_put_back] {
+        "nets routed again" $touched_total] {
     lappend lines [format "  %-34s %12d" $label $value]
 }
 lappend lines "" "By round"
