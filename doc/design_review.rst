@@ -318,27 +318,28 @@ the function.
        routed a signal net over its old path, so the put-back wire
        shorted to it
      - serious
-     - The trunk is held as fixed metal, with its exact shapes and the
-       rule's spacing, through each of the ECO's detailed routes; trunk
-       nets named in markers left after the held route are left to the
-       router with their wires
+     - Open. Held as fixed metal with its exact shapes, the trunk kept
+       every wire through the first main route of run 009, but the held
+       route of an antenna round stuck at 479 met3 markers (run 009), so
+       the flow keeps run 008's put-back
      - sign-off ``routing``, ``lvs``, ``drc``
    * - 32
      - Repair sizes mended SRAM drivers down again
      - Run 008: 20 SRAM address pins at 0.250 to 0.412 ns after three
        rounds, each behind a buffer that repair_design had sized down
      - minor
-     - From the second round, every SRAM input pin over the bound less
-       the repair margin on the extraction gets a stronger,
-       do-not-touch driver ahead of repair
+     - Open. Planned: from the second round, every SRAM input pin over
+       the bound less the repair margin on the extraction gets a
+       stronger, do-not-touch driver ahead of repair (not yet run)
      - ECO report, slew at the SRAM pins
    * - 33
      - Signal wire inside the trunk's rule spacing
-     - The ECO's first held route marks signal wire within 0.6 um of the
-       trunk's met3 and met4 (a test on run 008's 11_drt with 300 nets
-       unrouted: 1,613 markers after the first iteration with the rule's
-       spacing held, 342 without)
+     - Held with the rule's spacing, the trunk marks signal wire within
+       0.6 um of its met3 and met4 (a test on run 008's 11_drt with 300
+       nets unrouted: 1,613 markers after the first iteration, 342
+       without the spacing)
      - minor
-     - The ECO's held route moves that wire; 11_drt itself still keeps
-       only the layer spacing in places
-     - ECO log (markers of the held route); no own spacing check
+     - Open. With the spacing held, run 009's first main route cleared
+       such markers, but the antenna round stuck in the same way as
+       without it
+     - none yet (no own spacing check)

@@ -124,3 +124,15 @@ report of the run. A dash marks a figure that the run did not record.
      - 502,377
      - 48.24%
      - 008_release_1_1.rst
+   * - 009
+     - 9d55ab0 to 40687ac (trunk held in the ECO)
+     - routed; ECO not finished, no sign-off run
+     - +0.012 (flow's extraction of 11_drt)
+     - 0
+     - +0.059
+     - 0
+     - \- (3 held-route markers in the ECO's first route)
+     - 62,587 at global route
+     - 493,835 at global route
+     - 48.02% at global route
+     - 009_eco_hold.rst

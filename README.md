@@ -88,13 +88,22 @@ Open, with causes in `runs/008_release_1_1.rst` and `signoff/pending`:
 the ECO's detailed router damages the trunk's wide-rule wires when it
 writes them back (85 nets each time); the ECO puts them back, but at five
 places the router had moved a trunk wire and routed a signal net over its
-old path, which gives 5 LVS shorts and the routing and DRC markers. The
-fix is to hold the trunk as special nets through the ECO's routing. The
+old path, which gives 5 LVS shorts and the routing and DRC markers. Run
+009 (`runs/009_eco_hold.rst`) held the trunk as special nets of its
+exact shapes through the ECO's routes instead: the first route kept
+every trunk wire with 3 markers at clock gates, but the first antenna
+round's route stuck at 479 met3 spacing markers, so the ECO did not
+finish and the flow on main keeps run 008's ECO (its scripts are as at
+e5a5053). The held trunk continues on the branch `work/eco-hold`. The
 trunk also keeps 9,885 um of met1 and met2 from the routers' pin access;
 a trunk wired by script and held through routing is on the branch
 `work/trunk2`, outside the flow, because it lost 11 nets in an antenna
 round and left 6 routing markers. Twenty SRAM address pins exceed the
-plan's 0.25 ns bound, which sign-off does not judge. The design exceeds
+plan's 0.25 ns bound, which sign-off does not judge; a mend on the
+extraction that keeps repair from sizing their drivers down is on
+`work/eco-hold` and has not run. Detailed routing leaves signal wire
+within the trunk's 0.6 um rule spacing in places (run 009), which no
+check of the project measures. The design exceeds
 the planned size (57,571 placed cells against 37,000, `doc/plan.rst`
 section 10).
 
