@@ -136,3 +136,15 @@ report of the run. A dash marks a figure that the run did not record.
      - 493,835 at global route
      - 48.02% at global route
      - 009_eco_hold.rst
+   * - 010
+     - 06d9944 on work/eco-hold (scripted trunk)
+     - routed at 4 threads from run 009's tree; ECO stopped, no sign-off run
+     - -0.308 (flow's extraction of 11_drt)
+     - -1.6
+     - +0.080
+     - 0
+     - 0 router markers; trunk report TRUNK PASS
+     - \-
+     - \-
+     - \-
+     - 010_scripted_trunk.rst

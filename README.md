@@ -95,10 +95,12 @@ every trunk wire with 3 markers at clock gates, but the first antenna
 round's route stuck at 479 met3 spacing markers, so the ECO did not
 finish and the flow on main keeps run 008's ECO (its scripts are as at
 e5a5053). The held trunk continues on the branch `work/eco-hold`. The
-trunk also keeps 9,885 um of met1 and met2 from the routers' pin access;
-a trunk wired by script and held through routing is on the branch
-`work/trunk2`, outside the flow, because it lost 11 nets in an antenna
-round and left 6 routing markers. Twenty SRAM address pins exceed the
+trunk also keeps 9,885 um of met1 and met2 from the routers' pin access.
+The trunk wired by script and held through routing (run 010,
+`runs/010_scripted_trunk.rst`, branch `work/eco-hold`) now routes with
+no router marker, no antenna net and TRUNK PASS, but starts the ECO at
+-0.308 ns of setup, and the ECO does not yet run on it, so it is
+outside the flow. Twenty SRAM address pins exceed the
 plan's 0.25 ns bound, which sign-off does not judge; a mend on the
 extraction that keeps repair from sizing their drivers down is on
 `work/eco-hold` and has not run. Detailed routing leaves signal wire
