@@ -54,7 +54,27 @@ mm), and setup at the slow corner starts the ECO 0.32 ns worse than run
 ==============
 
 The ECO stopped at its first round: the global router found no routes to
-start from (``grt::have_routes`` false), since the 772 trunk nets and
-215 other nets of the scripted 11_drt have no route guides. The ECO must
-keep the trunk held through its incremental global routes as well, and
-must close the 0.308 ns of setup. Neither has been tried.
+start from (``grt::have_routes`` false), since the 772 trunk nets of the
+scripted 11_drt have no route guides. Three test runs of the ECO on a
+copy of this 11_drt, in a scratch folder with the branch's flow (tries 2 and 3 as at 6670013), gave
+the results below.
+
+====  ===========================================================
+Try   Result
+====  ===========================================================
+1     stopped at the first round's global route (no route guides)
+2     trunk held through the incremental global routes as well: the
+      first held route ended at 0 markers with 0 trunk nets changed;
+      the antenna round's route stopped on a held tap pin without an
+      access point (DRT-1231), since access points were rebuilt
+      without the held trunk after each route
+3     access points no longer rebuilt: every held route, the antenna
+      rounds' included, ended at 0 markers with 0 trunk nets changed;
+      the round then stopped at check_placement (DPL-0033, padding
+      at a conb_1 tie cell beside a decap cell), before any save
+====  ===========================================================
+
+Setup after the first round's repair was +0.067 ns at ss by the estimates;
+no extraction of an ECO result was made. The padding fault, the 0.308 ns
+of setup at 11_drt against run 008's +0.012 ns, whose cause has not been
+looked into, and a sign-off run are open.
