@@ -3,9 +3,50 @@
 # ---------------------------------------------------------------------------
 source [file join [file dirname [info script]] session.tcl]
 source $flow_dir/clock_trunk.tcl
+source $flow_dir/reset_tree.tcl
 set_thread_count $stage_threads
 open_checkpoint 10_grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ---------------------------------------------------------------------------
+# Repair after the antenna diodes
+# ---------------------------------------------------------------------------
+# 10_grt's diodes come after its repair, and the nets that needed them are
+# the long ones (run 011: 84 slew misses by the estimates after the diodes,
+# 216 once routed and extracted, 124 of them at diode pins). The estimate
+# refuses the antenna routes in the session that made them (EST-0104), so
+# the repair runs here, in a new session on the saved routes. Every such
+# change must happen before detailed routing, since each later detailed
+# route rewrites the trunk's wires.
+define_corner_scenes $repair_roles
+reset_tree::define_shift_scenes $repair_roles
+set_estimate_rc
+set ::clock_tree_built 1
+read_corner_constraints func $repair_roles
+set_dont_use [get_lib_cells [lmap pattern $repair_dont_use { string cat */ $pattern }]]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+foreach net [clock_trunk::nets] { $net setNonDefaultRule NULL }
+estimate_parasitics -global_routing
+proc repair_figures {} {
+    return [format "setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" [worst_slack -max] [worst_slack -min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+set repair_before [repair_figures]
+stage_log "with the diodes: $repair_before"
+global_route -start_incremental
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_timing -setup -setup_margin $setup_margin_ns
+repair_timing -hold -hold_margin $hold_margin_ns
+reset_tree::repair 11_drt
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_iterations 50
+clock_trunk::fix
+estimate_parasitics -global_routing
+set repair_after [repair_figures]
+stage_log "after repair: $repair_after"
+clock_trunk::apply_rule
 
 # The trunk's long guides below met3 move up first (see clock_trunk.tcl).
 proc route_in_detail {} {
@@ -60,7 +101,10 @@ while 1 {
 # Report and save
 # ---------------------------------------------------------------------------
 set report [open $report_dir/11_drt.txt w]
-puts $report "Detailed route"
+puts $report "Repair on the antenna routes, by global-route estimates"
+puts $report "  before  $repair_before"
+puts $report "  after   $repair_after"
+puts $report "\nDetailed route"
 puts $report [format "  %-34s %12d" "router violations" $violations]
 puts $report [format "  %-34s %12d" "nets failing the antenna rule" $antennas]
 puts $report [format "  %-34s %12d" "antenna repair rounds" $antenna_rounds]

@@ -370,9 +370,22 @@ set released_nets [lrange [clock_trunk::nets] 1 end]
 grt::set_allow_congestion 1
 grt::set_congestion_iterations $grt_congestion_iterations
 
+# Nothing to mend
+# Every detailed route of the ECO rewrites trunk wires (run 008), so a
+# routed database with no miss on its own extraction is taken as it is.
+# The database and its extraction are copied, since both are unchanged.
 set latest $before
 set touched_total 0
 set round_figures {}
+set probe_cells [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] sky130_fd_sc_hd__probe_p_*]]
+if {![eco_misses $before] && !$probe_cells} {
+    step_log "no miss on 11_drt's extraction: 12_eco is 11_drt, no round run"
+    file copy -force $build_dir/11_drt.odb $build_dir/12_eco.odb
+    foreach role $repair_roles {
+        file copy -force [dict get $spef_files $role] $build_dir/12_eco.[role_corner $role].spef
+    }
+    set eco_rounds 0
+}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     step_log "round $round"
 
