@@ -21,7 +21,7 @@ all: gds
 #   ci-flow           synthesis through global placement (6_gplace.odb)
 #   cts               clock tree and repair after it (9_cts.odb), from 8_stitch
 #   grt               global route, antennas and repair (10_grt.odb)
-#   route             detailed route (11_drt.odb)
+#   route             repair on the antenna routes, detailed route (11_drt.odb)
 #   eco               timing ECO on the route's own extraction (12_eco.odb)
 #   final gds         fill, final database, DEF, netlists and final.gds
 #   clock-report      clk insertion delay, skew and transition on CLOCK_DB

@@ -15,8 +15,9 @@ routing in 3,309 s, and its 11_drt.odb came out byte-identical to run
 started by ``make signoff`` six times at successive commits. No attempt
 finished, so the run has no final database, sign-off or own checks, and
 release 1.1 (run 008) stands. The flow on main is back at release 1.1's
-ECO (commit e5419c6), and the held trunk continues on branch
-``work/eco-hold``.
+ECO (commit e5419c6). The held trunk continued on branch
+``work/eco-hold``, which was not kept, so its scripts are not in this
+repository.
 
 1 The hold
 ==========
@@ -86,7 +87,7 @@ The antenna rounds' stuck markers are on met3, where the trunk runs. The
 likely cause is a trunk net that a diode has joined: it has new pins, so
 it is routed as an ordinary net with the rule's double spacing, among
 held trunk wire that it can't move. This has not been shown. The run on
-``work/eco-hold`` keeps each route's markers and names the trunk nets
+``work/eco-hold`` kept each route's markers and named the trunk nets
 that were not held.
 
 3 Not run

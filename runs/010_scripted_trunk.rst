@@ -9,6 +9,8 @@ Run 010: trunk wired by script, on a branch
 Run 010 routed run 009's clock tree (its 9_cts.odb) with the trunk wired
 by script on met3 and met4 and held as special nets through global and
 detailed routing, as on branch ``work/eco-hold`` at commit 06d9944.
+That branch was not kept, so the scripts of this run are not in this
+repository.
 ``make grt`` and ``make route`` ran at 4 threads in a build folder of
 their own. The run ends before the ECO, so it has no sign-off, and the
 flow on main does not include it.

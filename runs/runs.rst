@@ -137,7 +137,7 @@ report of the run. A dash marks a figure that the run did not record.
      - 48.02% at global route
      - 009_eco_hold.rst
    * - 010
-     - 06d9944 on work/eco-hold (scripted trunk)
+     - 06d9944 on work/eco-hold, not kept (scripted trunk)
      - routed at 4 threads from run 009's tree; ECO stopped, no sign-off run
      - -0.308 (flow's extraction of 11_drt)
      - -1.6
@@ -148,3 +148,15 @@ report of the run. A dash marks a figure that the run did not record.
      - \-
      - \-
      - 010_scripted_trunk.rst
+   * - 011
+     - 82efeb8 (repair before detailed routing)
+     - routed; ECO round 1 running, no sign-off run
+     - +0.081 (flow's extraction of 11_drt)
+     - 0
+     - +0.050
+     - 0
+     - 0 router markers; 38 slew misses at 11_drt
+     - \-
+     - \-
+     - \-
+     - 011_preroute_repair.rst

@@ -88,26 +88,32 @@ Open, with causes in `runs/008_release_1_1.rst` and `signoff/pending`:
 the ECO's detailed router damages the trunk's wide-rule wires when it
 writes them back (85 nets each time); the ECO puts them back, but at five
 places the router had moved a trunk wire and routed a signal net over its
-old path, which gives 5 LVS shorts and the routing and DRC markers. Run
-009 (`runs/009_eco_hold.rst`) held the trunk as special nets of its
-exact shapes through the ECO's routes instead: the first route kept
-every trunk wire with 3 markers at clock gates, but the first antenna
-round's route stuck at 479 met3 spacing markers, so the ECO did not
-finish and the flow on main keeps run 008's ECO (its scripts are as at
-e5a5053). The held trunk continues on the branch `work/eco-hold`. The
+old path, which gives 5 LVS shorts and the routing and DRC markers. The
 trunk also keeps 9,885 um of met1 and met2 from the routers' pin access.
-The trunk wired by script and held through routing (run 010,
-`runs/010_scripted_trunk.rst`, branch `work/eco-hold`) now routes with
-no router marker, no antenna net and TRUNK PASS, but starts the ECO at
--0.308 ns of setup, and the ECO does not yet run on it, so it is
-outside the flow. Twenty SRAM address pins exceed the
-plan's 0.25 ns bound, which sign-off does not judge; a mend on the
-extraction that keeps repair from sizing their drivers down is on
-`work/eco-hold` and has not run. Detailed routing leaves signal wire
-within the trunk's 0.6 um rule spacing in places (run 009), which no
-check of the project measures. The design exceeds
-the planned size (57,571 placed cells against 37,000, `doc/plan.rst`
-section 10).
+Twenty SRAM address pins of release 1.1 exceed the plan's 0.25 ns bound,
+which sign-off does not judge. The design exceeds the planned size
+(57,571 placed cells against 37,000, `doc/plan.rst` section 10).
+
+Work since release 1.1 goes at the cause, so that no detailed route runs
+after 11_drt. Run 011 (`runs/011_preroute_repair.rst`, flow at commit
+82efeb8) repairs before detailed routing: the weak buffers at SRAM
+address and mask pins become `buf_4` in 10_grt, and 11_drt repairs on
+10_grt's antenna routes before it routes. The routed design's own
+extraction went from 216 slew misses to 38 (none at an SRAM pin) and
+setup from +0.012 to +0.081 ns, but those 38 pins, 1.00 to 1.12 ns,
+still made the ECO run a round and rewrite 86 trunk nets. The repair in
+11_drt now keeps a 30% slew margin; that change has not yet been routed,
+and no run since release 1.1 has reached sign-off. The ECO takes 11_drt
+unchanged when its extraction shows no miss.
+
+Two earlier approaches are recorded but their scripts are not in this
+repository: the trunk held as special nets through the ECO's routes (run
+009, stuck at 479 met3 spacing markers in an antenna round) and the trunk
+wired by script on met3 and met4 (run 010, TRUNK PASS and no router
+marker at 11_drt, but -0.308 ns of setup and no finished ECO). Both were
+on a branch that was not kept. Detailed routing leaves signal wire within
+the trunk's 0.6 um rule spacing in places (run 009), which no check of
+the project measures.
 
 ## Tools
 
