@@ -35,8 +35,12 @@ proc repair_figures {} {
 }
 set repair_before [repair_figures]
 stage_log "with the diodes: $repair_before"
+# The slew margin is wider than the other stages' 10%, since a net that
+# the estimate put just inside it came out up to 12% over the limit once
+# routed and extracted (run 011: 38 pins between 1.00 and 1.12 ns).
+set preroute_slew_margin 30
 global_route -start_incremental
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_design -slew_margin $preroute_slew_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns
 reset_tree::repair 11_drt
