@@ -72,20 +72,51 @@ slew misses, 11_drt extracted       216                   38
 capacitance misses                  0                     0
 antenna nets, 11_drt round 1        \-                    53
 router markers after 11_drt         0                     0
-ECO rounds                          3                     round 1 running
+ECO rounds                          3                     2
 ==================================  ====================  ====================
 
 The 38 misses left are data pins between 1.00 and 1.12 ns, on nets that
 the estimate had put just inside the 10% slew margin of repair. So the ECO
-still ran a round. It rerouted 12 nets, and its detailed route changed the
-wires of 86 trunk nets (11,859 um of met3 and met4 put back), the same
-fault as in run 008. The next change widens the slew margin of the repair
-in 11_drt to 30%, since the worst net came out 12% over the limit.
+still ran, in two rounds, and ended with no miss on its own extraction.
+Its report is excerpted below.
+
+.. code-block:: text
+
+   corner         check                before     est. 1    round 1     est. 2    round 2
+   ss_100C_1v60   setup WNS             0.081      0.081      0.081      0.081      0.081
+   ss_100C_1v60   hold WNS              0.238      0.238      0.239      0.239      0.239
+   ff_n40C_1v95   hold WNS              0.050      0.070      0.065      0.065      0.065
+                  slew violations          38          0          2          0          0
+
+Each of its five detailed routes changed the wires of 85 or 86 trunk
+nets, which the stage put back (11,859 to 11,965 um of met3 and met4),
+the same fault as in run 008. Sign-off's routing check on the final
+database (``--only routing,lvs,drc``) found it again at fewer places, as
+listed below, and the trunk report gave TRUNK FAIL with 9,813 um on met1
+and met2 in 4,645 pieces (run 008: 9,885 um).
+
+.. code-block:: text
+
+   OPEN  routing      4 of 7 items passed
+     fail rules/Metal_Spacing/met3: 6, _27384_ and clock_trunk_leaf_1_northeast_3_out
+     fail rules/Short/met1: 4
+     fail shorts: 2 shorts: clock_trunk_leaf_2_north_1_out to net8038,
+          clock_trunk_leaf_3_southwest_0_out to u_chan_q.acc_port1_rdata[56]
+
+The LVS and DRC checks of that sign-off run had not finished when this
+record was written.
+
+The next change widens the slew margin of the repair in 11_drt to 30%,
+since the worst net came out 12% over the limit, so that the ECO finds
+nothing to route.
 
 4 Not run or not met
 ====================
 
-The ECO of run 011 had not finished when this record was written, so the
-run has no final database, hand-off views, sign-off or own checks, and none of
-its figures replaces those of release 1.1 (run 008). The trunk report was
-not run on its 11_drt. The 30% margin has not yet routed.
+The final database was written by 13_final run as the stage's own
+command, since make was stopped after the ECO. Only the routing, LVS and
+DRC checks of sign-off (LVS and DRC unfinished here) and the trunk
+report ran on it. The hand-off
+views, the rest of sign-off and the other own checks were not run, so
+none of run 011's figures replaces those of release 1.1 (run 008). The
+30% margin has not yet routed.

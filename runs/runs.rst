@@ -150,12 +150,12 @@ report of the run. A dash marks a figure that the run did not record.
      - 010_scripted_trunk.rst
    * - 011
      - 82efeb8 (repair before detailed routing)
-     - routed; ECO round 1 running, no sign-off run
+     - ECO in 2 rounds and final; sign-off's routing check only
      - +0.081 (flow's extraction of 11_drt)
      - 0
      - +0.050
      - 0
-     - 0 router markers; 38 slew misses at 11_drt
+     - 2 shorts, 6 met3 spacing markers (sign-off routing)
      - \-
      - \-
      - \-

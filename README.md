@@ -101,7 +101,9 @@ address and mask pins become `buf_4` in 10_grt, and 11_drt repairs on
 10_grt's antenna routes before it routes. The routed design's own
 extraction went from 216 slew misses to 38 (none at an SRAM pin) and
 setup from +0.012 to +0.081 ns, but those 38 pins, 1.00 to 1.12 ns,
-still made the ECO run a round and rewrite 86 trunk nets. The repair in
+still made the ECO run two rounds, whose routes rewrote 86 trunk nets,
+and sign-off's routing check found 2 shorts between trunk and signal
+nets on the result. The repair in
 11_drt now keeps a 30% slew margin; that change has not yet been routed,
 and no run since release 1.1 has reached sign-off. The ECO takes 11_drt
 unchanged when its extraction shows no miss.
