@@ -128,7 +128,7 @@ sky130 SRAM macros under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check that CI runs (`scripts/ci.sh`), closing with `N passed, M failed` |
+| `make ci` | the test command: every check that CI runs (`scripts/ci.sh`), closing with `N passed, M failed`; the flow to scan stitching (8 threads) and the checks that need no layout run side by side, about 18 minutes on 15 cores |
 | `make` | the flow to the final GDS |
 | `make signoff` | rebuild to GDS, then the signoff command and the own checks (hours, outside CI) |
 | `make synth`, `floorplan`, `taps`, `pdn`, `scan`, `gplace`, `dplace`, `stitch`, `cts`, `route`, `final`, `gds`, `eco` | one stage with what it needs |
