@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] session.tcl]
 source $flow_dir/clock_trunk.tcl
 source $flow_dir/reset_tree.tcl
+source $flow_dir/sram_drivers.tcl
 set_thread_count $stage_threads
 open_checkpoint 10_grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -41,9 +42,17 @@ stage_log "with the diodes: $repair_before"
 set preroute_slew_margin 30
 global_route -start_incremental
 repair_design -slew_margin $preroute_slew_margin -cap_margin $repair_margin
+# This repair adds buffers at SRAM pins too, and they get the same strong
+# drive as in 10_grt: in run 012's first 11_drt the one pin over its limit
+# by the flow's extraction was an SRAM address pin at 0.309 ns against
+# 0.25, behind a buf_2 that this repair had put 86 um from the macro, and
+# the ECO ran two rounds of detailed routing for it.
+set sram_drivers [strengthen_sram_drivers]
+stage_log "[llength $sram_drivers] buffers at SRAM address and mask pins made buf_4"
 repair_timing -setup -setup_margin $setup_margin_ns
 repair_timing -hold -hold_margin $hold_margin_ns
 reset_tree::repair 11_drt
+foreach buffer $sram_drivers { $buffer setDoNotTouch 0 }
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 50
 clock_trunk::fix
