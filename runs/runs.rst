@@ -160,3 +160,15 @@ report of the run. A dash marks a figure that the run did not record.
      - \-
      - \-
      - 011_preroute_repair.rst
+   * - 012
+     - 69b11c0 (30% pre-route slew margin)
+     - sign-off (SIGNOFF FAIL) and own checks
+     - +0.046
+     - 0
+     - +0.058
+     - 0
+     - 1 short, 7 spacing markers (m1.2 1, m2.2 2, m3.2 4)
+     - 65,758
+     - 503,902
+     - 48.28%
+     - 012_preroute_margin.rst
