@@ -374,6 +374,9 @@ grt::set_congestion_iterations $grt_congestion_iterations
 # Every detailed route of the ECO rewrites trunk wires (run 008), so a
 # routed database with no miss on its own extraction is taken as it is.
 # The database and its extraction are copied, since both are unchanged.
+# A copy keeps its source's date, which lies before this stage's stamp, so
+# make would run the stage again each time (run 013): the copies are dated
+# now.
 set latest $before
 set touched_total 0
 set round_figures {}
@@ -383,7 +386,9 @@ if {![eco_misses $before] && !$probe_cells} {
     file copy -force $build_dir/11_drt.odb $build_dir/12_eco.odb
     foreach role $repair_roles {
         file copy -force [dict get $spef_files $role] $build_dir/12_eco.[role_corner $role].spef
+        file mtime $build_dir/12_eco.[role_corner $role].spef [clock seconds]
     }
+    file mtime $build_dir/12_eco.odb [clock seconds]
     set eco_rounds 0
 }
 for {set round 1} {$round <= $eco_rounds} {incr round} {
