@@ -318,20 +318,24 @@ the function.
        routed a signal net over its old path, so the put-back wire
        shorted to it
      - serious
-     - Open. Held as fixed metal with its exact shapes, the trunk kept
-       every wire through the first main route of run 009, but the held
-       route of an antenna round stuck at 479 met3 markers (run 009), so
-       the flow keeps run 008's put-back
-     - sign-off ``routing``, ``lvs``, ``drc``
+     - Closed at the cause: every repair now happens before detailed
+       routing (runs 011 to 013), so the ECO has nothing to route. Run
+       012 still ran two rounds for one SRAM pin and left one short; run
+       013 ran none and sign-off found no short or marker. The put-back
+       stays for a run whose ECO must route. Holding the trunk as fixed
+       metal (run 009) stuck at 479 met3 markers in an antenna round
+     - sign-off ``routing``, ``lvs``, ``drc`` (run 013)
    * - 32
      - Repair sizes mended SRAM drivers down again
      - Run 008: 20 SRAM address pins at 0.250 to 0.412 ns after three
        rounds, each behind a buffer that repair_design had sized down
      - minor
-     - Open. Planned: from the second round, every SRAM input pin over
-       the bound less the repair margin on the extraction gets a
-       stronger, do-not-touch driver ahead of repair (not yet run)
-     - ECO report, slew at the SRAM pins
+     - Closed. 10_grt and, since run 013, the repair in 11_drt make each
+       buffer of drive 1 or 2 at an SRAM address or mask pin a
+       do-not-touch ``buf_4`` ahead of timing repair (73 buffers in
+       10_grt, 1 in 11_drt). Run 013's extraction of the routed design
+       has no pin over its limit
+     - ECO report, slew at the SRAM pins (run 013)
    * - 33
      - Signal wire inside the trunk's rule spacing
      - Held with the rule's spacing, the trunk marks signal wire within

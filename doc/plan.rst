@@ -549,9 +549,9 @@ routing                    0.15 ns
 skew, against 0.6 ns       0.45 ns
 =========================  ========
 
-On the extracted release database (run 008) the clock pins lie between
-2.733 and 3.060 ns at the slow corner, inside the 3.30 ns budget, with a
-skew of 0.326 ns against the 0.45 ns budget.
+On the extracted release database (run 013) the clock pins lie between
+2.734 and 3.046 ns at the slow corner, inside the 3.30 ns budget, with a
+skew of 0.312 ns against the 0.45 ns budget.
 
 ``pclk`` has its own small tree near the north edge.
 

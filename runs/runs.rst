@@ -172,3 +172,15 @@ report of the run. A dash marks a figure that the run did not record.
      - 503,902
      - 48.28%
      - 012_preroute_margin.rst
+   * - 013
+     - 4afb685 (release 1.2)
+     - routed, GDS, full sign-off (SIGNOFF OPEN), no ECO round
+     - +0.071
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 65,744
+     - 503,841
+     - 48.27%
+     - 013_release_1_2.rst

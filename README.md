@@ -12,54 +12,55 @@ weights, back-end gain, offset, cubic term and timing skew. Configuration
 and status use a 32-bit APB slave on its own 40 MHz clock. The block is
 one flat level on sky130hd with six SRAM macros.
 
-![Routed design, run 008](runs/figures/routed.png)
+![Routed design, run 013](runs/figures/routed.png)
 
-The picture shows the routed design of run 008, from which release 1.1
+The picture shows the routed design of run 013, from which release 1.2
 is taken: the channel Q macro row in the south, the channel I row in the
 north, and the logic of both channels in the centre band between them,
 with the APB pins on the north edge and the ADC inputs on the west.
 
 ## Targets and results
 
-Release 1.1 is run 008 (flow at commit e5a5053, record in
-`runs/008_release_1_1.rst`), built by `make signoff` in a build folder
-that started empty. Its ECO stage ran as the stage's own command next to
-that folder and was taken in (the record says how). The sign-off command
-gave SIGNOFF FAIL: 24 checks passed, and routing, LVS and DRC fail at five
-places where a trunk wire that the ECO put back shorts to a signal wire
-(see below). The design is **not signed off**. Every miss stands in
-`signoff/pending` with its figure and cause. Timing into and out of the
-SRAMs is an estimate, because their Liberty views are typical only and
-their address and mask tables end at 0.04 ns of input slew
-(`doc/plan.rst` section 9).
+Release 1.2 is run 013 (record in `runs/013_release_1_2.rst`). `make
+signoff` built it at commit 4afb685 in a fresh clone whose build folder
+started empty; with its views, figures and pending list committed at
+259e0ec, `make signoff` ran again on the same build and gave the verdict
+
+    SIGNOFF OPEN katowice_cal (not signed off): 31 passed; open: faults; not applicable: frozen, levels
+
+The design is **not signed off**. The one open item is the trunk: the
+project's trunk report fails (9,943 um of trunk wire on met1 and met2),
+and with it the sign-off `faults` check, whose trunk fault needs a
+passing report on the clean database. Routing, LVS, DRC, timing,
+electrical, clocks, IR drop and the rest pass. Both misses stand in
+`signoff/pending`. Timing into and out of the SRAMs is an estimate,
+because their Liberty views are typical only and their address and mask
+tables end at 0.04 ns of input slew (`doc/plan.rst` section 9).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Corrected samples per cycle, per channel | at least 1.0 | 1.0 | run 008, bench `workload` |
-| Weight update interval | at most 4,096 cycles | 4,096 | run 008, bench `workload` |
-| Latency, raw code to corrected output | at most 11 cycles | 10 | run 008, bench `workload` |
-| Setup, func and shift, every corner, ss with aging and OCV | slack at least 0 | +0.022 ns at ss | run 008, sign-off |
-| Hold, func and shift, every corner | slack at least 0 | +0.060 ns | run 008, sign-off |
-| Shift mode, recovery and removal | slack at least 0 | met | run 008, sign-off |
-| Clock insertion delay, slow corner | at most 3.5 ns | 2.733 to 3.060 ns | run 008, own clock report |
-| Clock skew | at most 0.6 ns | 0.326 ns | run 008, own clock report |
-| Clock net transition, slow corner | at most 0.5 ns | 0.362 ns | run 008, own clock report |
-| Clock-pin slew at typical | at most 150 ps (sign-off) | 92 ps (114 ps in sign-off) | run 008, own clock report and sign-off `clocks` |
-| Transition and capacitance, data | at most 1.0 ns | met | run 008, sign-off |
-| SRAM address slew (plan section 9) | at most 0.25 ns | 20 pins at 0.250 to 0.412 ns (missed) | run 008, ECO report |
-| Static IR drop per rail | at most 3% | 0.060% (vccd1), 0.051% (vssd1) | run 008, sign-off |
-| Trunk length on met3/met4 at double width | all | 9,885 um on met1/met2 (missed) | run 008, trunk report |
-| DRC, LVS, router markers | none | 25 spacing markers, 5 shorts, 41 markers (missed) | run 008, sign-off |
-| Power at the workload | | 84.47 mW | run 008, sign-off |
-| Utilization | 46% at freeze | 46.78% placed, 48.24% final | run 008 |
-| RTL coverage, lines / branches | 90% / 90% | 99.7% / 98.1% | run 008, sign-off |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | run 008, sign-off |
+| Corrected samples per cycle, per channel | at least 1.0 | 1.0 | run 013, bench `workload` |
+| Weight update interval | at most 4,096 cycles | 4,096 | run 013, bench `workload` |
+| Latency, raw code to corrected output | at most 11 cycles | 10 | run 013, bench `workload` |
+| Setup, func and shift, every corner, ss with aging and OCV | slack at least 0 | +0.071 ns at ss | run 013, sign-off |
+| Hold, func and shift, every corner | slack at least 0 | +0.051 ns | run 013, sign-off |
+| Shift mode, recovery and removal | slack at least 0 | met | run 013, sign-off |
+| Clock insertion delay, slow corner | at most 3.5 ns | 2.734 to 3.046 ns | run 013, own clock report |
+| Clock skew | at most 0.6 ns | 0.312 ns | run 013, own clock report |
+| Clock net transition, slow corner | at most 0.5 ns | 0.361 ns | run 013, own clock report |
+| Clock-pin slew at typical | at most 150 ps (sign-off) | 94 ps (118 ps in sign-off) | run 013, own clock report and sign-off `clocks` |
+| Transition and capacitance, data | at most 1.0 ns | met | run 013, sign-off |
+| SRAM address and mask slew (plan section 9) | at most 0.25 ns | met, no pin over | run 013, flow's extraction (ECO report) |
+| Static IR drop per rail | at most 3% | 0.060% (vccd1), 0.051% (vssd1) | run 013, sign-off |
+| Trunk length on met3/met4 at double width | all | 9,943 um on met1/met2 (missed) | run 013, trunk report |
+| DRC, LVS, router markers | none | none | run 013, sign-off |
+| Power at the workload | | 84.52 mW | run 013, sign-off |
+| Utilization | 46% at freeze | 48.27% final | run 013 |
+| RTL coverage, lines / branches | 90% / 90% | 99.7% / 98.1% | run 013, sign-off |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | run 013, sign-off |
 
-The figures in `runs/signoff.csv` are run 008's (`--record`). Slack,
-electrical, rebuilt and record failed in that run only for bookkeeping
-(pending rows with nothing left under them, the views of run 006, the
-figures being written), and passed in a partial sign-off run once the
-pending list and views were committed; no full run was made since.
+The figures in `runs/signoff.csv` are run 013's (`--record` in the first
+run; the second run's `record` check found them equal).
 
 ## What is closed and what is open
 
@@ -74,48 +75,32 @@ both modes, and the flow from synthesis to GDS with scan stitching, the
 clock tree by region with gate clones (`doc/plan.rst` section 8.1), the
 scripted reset trees (section 8.3), repair in both modes, wire estimates
 calibrated against extraction (`runs/005_calibrated_rc.rst`), the ECO in
-the main chain on the flow's own extraction, in up to three rounds
-(`runs/007_eco_rounds.rst`), and the hand-off views (`make handoff`,
-`doc/integration.rst`, `views/`). On run 008 setup, hold and the shift
-mode's recovery and removal at every corner, electrical, clocks,
-antennas, IR drop, power, equivalence, gate-level runs, crossings,
-coverage and mutants pass, and the own clock report, floorplan check,
-scan shift and reset X check pass. Mutant 92 survives in sign-off but is
-proved harmless at every port of the Farrow unit (`make proof-farrow`,
-`doc/plan.rst` section 11.2).
+the main chain on the flow's own extraction, and the hand-off views
+(`make handoff`, `doc/integration.rst`, `views/`). Every repair now runs
+before detailed routing (`runs/011_preroute_repair.rst` to
+`runs/013_release_1_2.rst`): in run 013 the flow's extraction of the
+routed design had no setup, hold, slew or capacitance miss, so the ECO
+ran no round and the trunk shorts of releases 1.0 and 1.1 are gone. On
+run 013 every sign-off check but `faults` passes, and the own clock
+report, floorplan check, scan shift and reset X check pass. Mutant 92
+survives in sign-off but is proved harmless at every port of the Farrow
+unit (`make proof-farrow`, `doc/plan.rst` section 11.2).
 
-Open, with causes in `runs/008_release_1_1.rst` and `signoff/pending`:
-the ECO's detailed router damages the trunk's wide-rule wires when it
-writes them back (85 nets each time); the ECO puts them back, but at five
-places the router had moved a trunk wire and routed a signal net over its
-old path, which gives 5 LVS shorts and the routing and DRC markers. The
-trunk also keeps 9,885 um of met1 and met2 from the routers' pin access.
-Twenty SRAM address pins of release 1.1 exceed the plan's 0.25 ns bound,
-which sign-off does not judge. The design exceeds the planned size
-(57,571 placed cells against 37,000, `doc/plan.rst` section 10).
-
-Work since release 1.1 goes at the cause, so that no detailed route runs
-after 11_drt. Run 011 (`runs/011_preroute_repair.rst`, flow at commit
-82efeb8) repairs before detailed routing: the weak buffers at SRAM
-address and mask pins become `buf_4` in 10_grt, and 11_drt repairs on
-10_grt's antenna routes before it routes. The routed design's own
-extraction went from 216 slew misses to 38 (none at an SRAM pin) and
-setup from +0.012 to +0.081 ns, but those 38 pins, 1.00 to 1.12 ns,
-still made the ECO run two rounds, whose routes rewrote 86 trunk nets,
-and sign-off's routing check found 2 shorts between trunk and signal
-nets on the result. The repair in
-11_drt now keeps a 30% slew margin; that change has not yet been routed,
-and no run since release 1.1 has reached sign-off. The ECO takes 11_drt
-unchanged when its extraction shows no miss.
-
-Two earlier approaches are recorded but their scripts are not in this
-repository: the trunk held as special nets through the ECO's routes (run
-009, stuck at 479 met3 spacing markers in an antenna round) and the trunk
-wired by script on met3 and met4 (run 010, TRUNK PASS and no router
-marker at 11_drt, but -0.308 ns of setup and no finished ECO). Both were
-on a branch that was not kept. Detailed routing leaves signal wire within
-the trunk's 0.6 um rule spacing in places (run 009), which no check of
-the project measures.
+Open, with causes in `runs/013_release_1_2.rst` and `signoff/pending`:
+the trunk keeps 9,943 um of met1 and met2 from the detailed router's pin
+access at the trunk's inverter, gate and tap pins, so the trunk report
+fails, and with it sign-off's `faults` check. Three approaches missed it:
+the routers with the trunk's layer range and rule, the trunk held as
+fixed metal through the ECO (run 009, stuck at 479 met3 spacing markers
+in an antenna round), and the trunk wired by script on met3 and met4
+(run 010, TRUNK PASS and no router marker at 11_drt, but -0.308 ns of
+setup and an ECO that could not start). The last two were on a branch
+that was not kept, so their scripts are not in this repository. Since
+the ECO no longer routes, the scripted trunk's obstacle is gone, and it
+is the next approach. Detailed routing may leave signal wire within the
+trunk's 0.6 um rule spacing, which no check of the project measures. The
+design exceeds the planned size (65,744 final cells and 57,571 placed
+against 37,000, `doc/plan.rst` section 10).
 
 ## Tools
 
