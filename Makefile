@@ -20,12 +20,15 @@ all: gds
 #   place             through detailed placement (7_dplace.odb)
 #   ci-flow           synthesis through global placement (6_gplace.odb)
 #   cts               clock tree and repair after it (9_cts.odb), from 8_stitch
+#   trunk             clk trunk wired by script on met3/met4 and held (9_trunk.odb)
 #   grt               global route, antennas and repair (10_grt.odb)
 #   route             repair on the antenna routes, detailed route (11_drt.odb)
 #   eco               timing ECO on the route's own extraction (12_eco.odb)
 #   final gds         fill, final database, DEF, netlists and final.gds
 #   clock-report      clk insertion delay, skew and transition on CLOCK_DB
-#   trunk-report      trunk wiring by layer and width on TRUNK_DB
+#   trunk-report      trunk wiring by layer, width and spacing on TRUNK_DB
+#   cell-census       cells of CENSUS_DB by function, with count and area,
+#                     against the placed cells of PLACED_DB (7_dplace.odb)
 #   rc-check          global-route estimates against extraction on the worst
 #                     paths (10_grt.odb and 11_drt.odb)
 #   check-floorplan   floorplan targets on FLOORPLAN_DB (default 7_dplace.odb)
@@ -47,6 +50,8 @@ ROUTE_THREADS ?= 8
 CTS_FROM     ?= 8_stitch
 CLOCK_DB     ?= $(FLOW_BUILD)/final.odb
 TRUNK_DB     ?= $(FLOW_BUILD)/final.odb
+CENSUS_DB    ?= $(FLOW_BUILD)/final.odb
+PLACED_DB    ?= $(FLOW_BUILD)/7_dplace.odb
 
 export PDK_ROOT FLOW_BUILD CAL_STAGES FLOW_RTL CTS_FROM ROUTE_THREADS
 export QT_QPA_PLATFORM = offscreen
@@ -57,6 +62,7 @@ SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 OPENROAD     = openroad -no_init -exit -threads $(FLOW_THREADS)
 OPENROAD_PNR = openroad -no_init -exit -threads $(ROUTE_THREADS)
 FLOW_CLOCK   = flow/clock_trunk.tcl flow/reset_tree.tcl
+FLOW_TRUNK   = flow/trunk_wire.tcl flow/trunk_route.py
 
 # Hash the prerequisites and the settings; replace the stamp only on change.
 define flow_stamp
@@ -130,31 +136,37 @@ $(FLOW_BUILD)/7_dplace.odb: $(FLOW_STAMPS)/7_dplace
 	$(call flow_run,7_dplace,$(OPENROAD) flow/7_dplace.tcl)
 
 cts:       $(FLOW_BUILD)/9_cts.odb
+trunk:     $(FLOW_BUILD)/9_trunk.odb
 grt:       $(FLOW_BUILD)/10_grt.odb
 route:     $(FLOW_BUILD)/11_drt.odb
 eco:       $(FLOW_BUILD)/12_eco.odb
 final:     $(FLOW_BUILD)/final.odb
 gds:       $(FLOW_BUILD)/final.gds
-.PHONY: cts grt route final gds eco clock-report trunk-report rc-check
+.PHONY: cts trunk grt route final gds eco clock-report trunk-report cell-census rc-check
 
 $(FLOW_STAMPS)/9_cts: flow/9_cts.tcl $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/$(CTS_FROM).odb FORCE
 	$(flow_stamp)
 $(FLOW_BUILD)/9_cts.odb: $(FLOW_STAMPS)/9_cts
 	$(call flow_run,9_cts,$(OPENROAD_PNR) flow/9_cts.tcl)
 
-$(FLOW_STAMPS)/10_grt: flow/10_grt.tcl flow/sram_drivers.tcl $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/9_cts.odb FORCE
+$(FLOW_STAMPS)/9_trunk: flow/9_trunk.tcl $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/9_cts.odb FORCE
+	$(flow_stamp)
+$(FLOW_BUILD)/9_trunk.odb: $(FLOW_STAMPS)/9_trunk
+	$(call flow_run,9_trunk,$(OPENROAD_PNR) flow/9_trunk.tcl)
+
+$(FLOW_STAMPS)/10_grt: flow/10_grt.tcl flow/sram_drivers.tcl $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/9_trunk.odb FORCE
 	$(flow_stamp)
 $(FLOW_BUILD)/10_grt.odb: $(FLOW_STAMPS)/10_grt
 	$(call flow_run,10_grt,$(OPENROAD_PNR) flow/10_grt.tcl)
 
-$(FLOW_STAMPS)/11_drt: flow/11_drt.tcl flow/sram_drivers.tcl $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/10_grt.odb FORCE
+$(FLOW_STAMPS)/11_drt: flow/11_drt.tcl flow/sram_drivers.tcl $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/10_grt.odb FORCE
 	$(flow_stamp)
 $(FLOW_BUILD)/11_drt.odb: $(FLOW_STAMPS)/11_drt
 	$(call flow_run,11_drt,$(OPENROAD_PNR) flow/11_drt.tcl)
 
 # 12_eco writes the extraction of 11_drt.odb and of 12_eco.odb, and
 # 13_final reads the second for its timing summary.
-$(FLOW_STAMPS)/12_eco: flow/12_eco.tcl $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/11_drt.odb FORCE
+$(FLOW_STAMPS)/12_eco: flow/12_eco.tcl $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/11_drt.odb FORCE
 	$(flow_stamp)
 $(FLOW_BUILD)/12_eco.odb: $(FLOW_STAMPS)/12_eco
 	$(call flow_run,12_eco,$(OPENROAD_PNR) flow/12_eco.tcl)
@@ -172,6 +184,9 @@ clock-report:
 
 trunk-report:
 	TRUNK_DB=$(TRUNK_DB) openroad -no_init -exit -threads 1 scripts/trunk_report.tcl
+
+cell-census:
+	CENSUS_DB=$(CENSUS_DB) PLACED_DB=$(PLACED_DB) openroad -no_init -exit -threads 1 scripts/cell_census.tcl
 
 rc-check:
 	RC_STEP=estimate $(OPENROAD) scripts/rc_check.tcl

@@ -5,13 +5,18 @@ source [file join [file dirname [info script]] session.tcl]
 source $flow_dir/clock_trunk.tcl
 source $flow_dir/reset_tree.tcl
 source $flow_dir/sram_drivers.tcl
+source $flow_dir/trunk_wire.tcl
 set_thread_count $stage_threads
 
-open_checkpoint 9_cts
+# The trunk stays held as special wiring, which the routers leave alone
+# and the estimates leave out, so its nets carry their scripted wire's
+# capacitance as loads.
+open_checkpoint 9_trunk
 define_corner_scenes $repair_roles
 reset_tree::define_shift_scenes $repair_roles
 set_estimate_rc
 estimate_parasitics -placement
+trunk_wire::set_loads $repair_roles
 set ::clock_tree_built 1
 read_corner_constraints func $repair_roles
 set_dont_use [get_lib_cells [lmap pattern $repair_dont_use { string cat */ $pattern }]]
@@ -36,7 +41,7 @@ proc congestion_rows {text} {
 # The gcell row that holds an SRAM's pin edge has almost no vertical
 # capacity, because the macro's obstruction blocks every track in it, so a
 # pin there counts as overflow that no rip-up can remove, and the router
-# then loops, dropping trunk rules (GRT-0273). Overflow is accepted only in
+# then loops through its rip-up rounds. Overflow is accepted only in
 # gcells next to a macro and only on nets with a macro pin; the detailed
 # router reaches those pins directly. Anything else stops the stage.
 proc macro_pin_overflow_only {report_file} {
@@ -100,10 +105,6 @@ proc route_globally {name args} {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 
-# With any overflow left, the router drops one trunk rule at a time
-# (GRT-0273) and starts again, through every trunk net. The trunk is routed
-# without its rule here, and the detailed router takes it again below.
-foreach net [clock_trunk::nets] { $net setNonDefaultRule NULL }
 set grt_text [route_globally 10_grt]
 estimate_parasitics -global_routing
 set before [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
@@ -157,11 +158,6 @@ check_placement -verbose
 global_connect
 check_supplies
 
-# The detailed router takes the trunk rule from here.
-set rule [$block findNonDefaultRule $clock_trunk::rule]
-set restored [llength [lmap net [clock_trunk::nets] { if {[$net getNonDefaultRule] eq $rule} continue; set net }]]
-clock_trunk::apply_rule
-stage_log "trunk rule set again on $restored nets"
 
 # ---------------------------------------------------------------------------
 # Report and save
@@ -178,9 +174,8 @@ puts $report "\nSlack with global-route parasitics, slow and fast corners (ns)"
 puts $report [format "  %-34s %12.3f %12.3f" "setup WNS before and after repair" [lindex $before 0] [lindex $after 0]]
 puts $report [format "  %-34s %12.3f %12.3f" "setup TNS before and after repair" [lindex $before 1] [lindex $after 1]]
 puts $report [format "  %-34s %12.3f %12.3f" "hold WNS before and after repair" [lindex $before 2] [lindex $after 2]]
-puts $report "\nAntennas and trunk rule"
+puts $report "\nAntennas"
 puts $report [format "  %-34s %12d" "diodes added" $diodes]
-puts $report [format "  %-34s %12d" "trunk nets given their rule again" $restored]
 close $report
 
 save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] session.tcl]
 source $flow_dir/clock_trunk.tcl
 source $flow_dir/reset_tree.tcl
 source $flow_dir/sram_drivers.tcl
+source $flow_dir/trunk_wire.tcl
 set_thread_count $stage_threads
 open_checkpoint 10_grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -16,19 +17,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the long ones (run 011: 84 slew misses by the estimates after the diodes,
 # 216 once routed and extracted, 124 of them at diode pins). The estimate
 # refuses the antenna routes in the session that made them (EST-0104), so
-# the repair runs here, in a new session on the saved routes. Every such
-# change must happen before detailed routing, since each later detailed
-# route rewrites the trunk's wires.
+# the repair runs here, in a new session on the saved routes, so that the
+# ECO after detailed routing rarely has a round to run.
 define_corner_scenes $repair_roles
 reset_tree::define_shift_scenes $repair_roles
 set_estimate_rc
+trunk_wire::set_loads $repair_roles
 set ::clock_tree_built 1
 read_corner_constraints func $repair_roles
 set_dont_use [get_lib_cells [lmap pattern $repair_dont_use { string cat */ $pattern }]]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
-foreach net [clock_trunk::nets] { $net setNonDefaultRule NULL }
 estimate_parasitics -global_routing
 proc repair_figures {} {
     return [format "setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" [worst_slack -max] [worst_slack -min] \
@@ -59,11 +59,10 @@ clock_trunk::fix
 estimate_parasitics -global_routing
 set repair_after [repair_figures]
 stage_log "after repair: $repair_after"
-clock_trunk::apply_rule
 
-# The trunk's long guides below met3 move up first (see clock_trunk.tcl).
+# The trunk stays held through every detailed route, and each saved
+# database holds it released.
 proc route_in_detail {} {
-    stage_log "[clock_trunk::lift_guides [split $::clock_layers -]] trunk guides moved to $::clock_layers"
     detailed_route -output_drc $::report_dir/11_drt.drc.rpt -drc_report_iter_step 10 -verbose 1
     return [drt::detailed_route_num_drvs]
 }
@@ -84,35 +83,38 @@ stage_log "[fill_count] fill and decap cells"
 # ---------------------------------------------------------------------------
 set violations [route_in_detail]
 stage_log "detailed route: $violations violations"
-save_checkpoint 11_drt
+proc save_released {} {
+    trunk_wire::release
+    save_checkpoint 11_drt
+    trunk_wire::hold
+}
+save_released
 
 # ---------------------------------------------------------------------------
 # Antennas
 # ---------------------------------------------------------------------------
 # A rerouted net can break an antenna rule again, so each repair is routed
-# and checked anew. The global router's maze stage fails with a heap
-# underflow (GRT-0183) next to the trunk's wide nets, so their rule is taken
-# off while diodes go in, and given back before the detailed router runs.
+# and checked anew.
 set antenna_rounds 0
 while 1 {
     set antennas [check_antennas -report_file $report_dir/11_drt.antenna.rpt]
     if {$antennas == 0 || $antenna_rounds == 3} break
-    set trunk_nets [clock_trunk::nets]
-    foreach net $trunk_nets { $net setNonDefaultRule NULL }
     remove_fillers
     repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
-    clock_trunk::apply_rule
     filler_placement $fill_masters
     global_connect
     set violations [route_in_detail]
     incr antenna_rounds
     stage_log "antenna round $antenna_rounds: $antennas nets before, $violations routing violations after"
-    save_checkpoint 11_drt
+    save_released
 }
 
 # ---------------------------------------------------------------------------
 # Report and save
 # ---------------------------------------------------------------------------
+trunk_wire::release
+set trunk_antennas 0
+foreach net [trunk_wire::nets] { incr trunk_antennas [check_antennas -net [$net getName]] }
 set report [open $report_dir/11_drt.txt w]
 puts $report "Repair on the antenna routes, by global-route estimates"
 puts $report "  before  $repair_before"
@@ -120,6 +122,7 @@ puts $report "  after   $repair_after"
 puts $report "\nDetailed route"
 puts $report [format "  %-34s %12d" "router violations" $violations]
 puts $report [format "  %-34s %12d" "nets failing the antenna rule" $antennas]
+puts $report [format "  %-34s %12d" "trunk nets failing it, released" $trunk_antennas]
 puts $report [format "  %-34s %12d" "antenna repair rounds" $antenna_rounds]
 puts $report [format "  %-34s %12d" "fill and decap cells" [fill_count]]
 close $report

@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] session.tcl]
 source $flow_dir/clock_trunk.tcl
 source $flow_dir/reset_tree.tcl
+source $flow_dir/trunk_wire.tcl
 set_thread_count $stage_threads
 set started [clock seconds]
 
@@ -67,95 +68,9 @@ step_log "extracted [join [dict values $spef_files] {, }]"
 open_checkpoint 11_drt
 set block [ord::get_db_block]
 
-# The ECO's detailed route drops parts of the trunk's wide-rule wires when
-# it writes them back. Run 006 lost the met3 run of the clk port net three
-# times (RCX-0114), and run 007's first ECO, which put back only that net,
-# left 75 trunk nets open with stubs under the minimum area. The router
-# keeps those wires in its own view, so no other net took their place
-# (no short in sign-off). Every trunk net's wire from 11_drt is therefore
-# kept in a wire of no net and put back after each detailed route that
-# changed it. Sign-off's routing check, DRC and LVS judge the result.
-proc wire_segments {wire} {
-    set found {}
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set layer ""
-    set last ""
-    while 1 {
-        set opcode [$decoder next]
-        if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
-        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-            set layer [[$decoder getLayer] getName]
-            set last ""
-        } elseif {$opcode == $::odb::dbWireDecoder_JUNCTION} {
-            set layer [[$decoder getLayer] getName]
-            set last [$wire getCoord [$decoder getJunctionValue]]
-        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-            set point [lrange [$decoder getPoint] 0 1]
-            if {$last ne "" && $point ne $last} { lappend found [list $layer {*}$last {*}$point] }
-            set last $point
-        } elseif {$opcode in [list $::odb::dbWireDecoder_TECH_VIA $::odb::dbWireDecoder_VIA]} {
-            lappend found [list via {*}$last]
-            set layer [[$decoder getLayer] getName]
-        }
-    }
-    return [lsort $found]
-}
-
-proc segment_length {segments layer} {
-    set total 0
-    foreach segment $segments {
-        lassign $segment name x0 y0 x1 y1
-        if {$name eq $layer} { incr total [expr {abs($x1 - $x0) + abs($y1 - $y0)}] }
-    }
-    return $total
-}
-
 proc net_pins {net} {
     return [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
 }
-
-proc keep_trunk_wires {} {
-    set ::trunk_copies [dict create]
-    foreach net [clock_trunk::nets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} { error "eco: trunk net [$net getName] has no wire" }
-        set copy [odb::dbWire_create [ord::get_db_block] 0]
-        $copy append $wire
-        dict set ::trunk_copies [$net getName] [list $net $copy [wire_segments $wire] [net_pins $net]]
-    }
-}
-
-proc drop_trunk_copies {} {
-    dict for {name entry} $::trunk_copies { odb::dbWire_destroy [lindex $entry 1] }
-    set ::trunk_copies [dict create]
-}
-
-proc restore_trunk_wires {} {
-    set restored 0
-    set lost 0
-    dict for {name entry} $::trunk_copies {
-        lassign $entry net copy segments pins
-        if {[net_pins $net] ne $pins} {
-            stage_log "trunk net $name has new pins and keeps the router's wire"
-            continue
-        }
-        set wire [$net getWire]
-        set now [expr {$wire eq "NULL" ? {} : [wire_segments $wire]}]
-        if {$now eq $segments} continue
-        foreach layer {met3 met4} {
-            incr lost [expr {max(0, [segment_length $segments $layer] - [segment_length $now $layer])}]
-        }
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        set wire [odb::dbWire_create $net 0]
-        $wire append $copy
-        if {[wire_segments $wire] ne $segments} { error "eco: the wire of $name could not be put back" }
-        incr restored
-    }
-    stage_log [format "%d trunk nets changed by the router put back, %.1f um of met3 and met4 restored" \
-        $restored [expr {$lost / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
-}
-keep_trunk_wires
 
 define_corner_scenes $repair_roles
 reset_tree::define_shift_scenes $repair_roles
@@ -222,12 +137,8 @@ proc eco_misses {figures} {
 }
 
 
-# The trunk's guides stay as 11_drt left them, and the clk port net keeps
-# its rule throughout: two runs that lifted the guides again, or took the
-# rule off every trunk net, lost the met3 run of the port net (RCX-0114).
 proc route_in_detail {} {
     detailed_route -output_drc $::report_dir/12_eco.drc.rpt -verbose 1
-    restore_trunk_wires
     return [drt::detailed_route_num_drvs]
 }
 
@@ -360,20 +271,19 @@ foreach inst [$block getInsts] {
 # the database's guides before incremental routing starts, or the
 # resizer's rip-up drives the edge usage below zero (GRT-0228 at 65535),
 # and incremental routing must start before repair, or the nets that
-# repair_design makes get no guide and stay unrouted. The trunk's rule
-# stays off meanwhile, as in 10_grt, since the router drops it and loops
-# in congested spots (GRT-0273). Overflow at the SRAMs' pin rows
+# repair_design makes get no guide and stay unrouted. The trunk is held
+# through the round, so neither router sees it as a net to route, and it
+# is released again before the save. Overflow at the SRAMs' pin rows
 # cannot be removed, so the router is allowed to keep it rather than rip up
 # the nets around it round after round.
 set grt_congestion_iterations 10
-set released_nets [lrange [clock_trunk::nets] 1 end]
 grt::set_allow_congestion 1
 grt::set_congestion_iterations $grt_congestion_iterations
 
 # Nothing to mend
-# Every detailed route of the ECO rewrites trunk wires (run 008), so a
-# routed database with no miss on its own extraction is taken as it is.
-# The database and its extraction are copied, since both are unchanged.
+# A routed database with no miss on its own extraction is taken as it is,
+# which saves a detailed route. The database and its extraction are
+# copied, since both are unchanged.
 # A copy keeps its source's date, which lies before this stage's stamp, so
 # make would run the stage again each time (run 013): the copies are dated
 # now.
@@ -397,6 +307,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Repair
     # Fill comes out so that new and resized cells find room, and the
     # placement is recorded for the comparison after legalization.
+    trunk_wire::hold
     remove_fillers
     set placed [dict create]
     set connections [dict create]
@@ -422,7 +333,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         stage_log "$probes probe cells swapped for buffers"
     }
 
-    foreach net $released_nets { $net setNonDefaultRule NULL }
     if {![grt::have_routes]} { error "eco: no route guides before round $round" }
     global_route -start_incremental
     step_log "[buffer_macro_outputs] SRAM outputs buffered"
@@ -500,12 +410,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         close $channel
     }
     step_log "incremental global route done, $overflow overflowing gcells"
-    clock_trunk::apply_rule
 
     # Detailed route and antennas
     # Fill goes back before the router runs, since a decap cell placed
-    # after it can end too close to a wire. The trunk's rule is off while
-    # diodes go in (GRT-0183 next to its wide nets, as in 11_drt).
+    # after it can end too close to a wire.
     filler_placement $fill_masters
     global_connect
     set violations [route_in_detail]
@@ -515,10 +423,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     while 1 {
         set antennas [check_antennas -report_file $report_dir/12_eco.antenna.rpt]
         if {$antennas == 0 || $antenna_rounds == 3} break
-        foreach net $released_nets { $net setNonDefaultRule NULL }
         remove_fillers
         repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
-        clock_trunk::apply_rule
         filler_placement $fill_masters
         global_connect
         set violations [route_in_detail]
@@ -527,14 +433,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
 
     # Save and extract
-    # The copies of the trunk wires belong to no net and are not saved.
-    drop_trunk_copies
+    trunk_wire::release
     check_supplies
     clock_trunk::fix
     check_placement -verbose
     if {![design_is_routed -verbose]} { error "eco: the design has unrouted nets" }
     save_checkpoint 12_eco
-    keep_trunk_wires
 
     set after_files [extract_corners 12_eco $repair_roles]
     load_parasitics $after_files
@@ -543,7 +447,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     step_log "round $round, extracted: [slack_text $latest], [join [dict get $latest violations] { slew and }] capacitance pins over the limit"
     if {![eco_misses $latest]} break
 }
-drop_trunk_copies
 
 # ---------------------------------------------------------------------------
 # Report

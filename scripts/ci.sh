@@ -55,11 +55,13 @@ lane_checks() {
 }
 
 # ---------------------------------------------------------------------------
-# Lane 2: flow through placement and scan stitching
+# Lane 2: flow through placement, scan stitching and the trunk
 # ---------------------------------------------------------------------------
 # The flow runs through global placement, then through detailed placement
 # and stitching, so that the floorplan check and the scan shift simulation
-# see the chains. Its thread count is pinned, so a rerun repeats it.
+# see the chains, and last through the clock tree and the trunk's wiring,
+# whose stage stops on any trunk net that breaks the antenna rule. Its
+# thread count is pinned, so a rerun repeats it.
 placed=build/katowice_cal/8_stitch.odb
 
 lane_flow() {
@@ -68,6 +70,7 @@ lane_flow() {
   step floorplan make check-floorplan FLOORPLAN_DB=$placed
   step scan_shift make scan-shift SCAN_DB=$placed
   step reset_xcheck make reset-xcheck XCHECK_DESIGN=build/katowice_cal/1_synth.v
+  step trunk make trunk FLOW_BUILD=build/katowice_cal ROUTE_THREADS="$CI_FLOW_THREADS"
 }
 
 start=$(date +%s)

@@ -53,6 +53,7 @@ step signoff signoff run signoff/katowice_cal.toml ${SIGNOFF_ARGS:-}
 step floorplan make check-floorplan FLOORPLAN_DB=$BUILD/final.odb
 step clock make clock-report CLOCK_DB=$BUILD/final.odb
 step trunk make trunk-report TRUNK_DB=$BUILD/final.odb
+step census make cell-census CENSUS_DB=$BUILD/final.odb
 step scan_shift make scan-shift SCAN_DB=$BUILD/final.odb
 step reset_xcheck make reset-xcheck XCHECK_DESIGN=$BUILD/final.odb
 

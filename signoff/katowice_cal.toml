@@ -112,6 +112,13 @@ command = "make trunk-report TRUNK_DB=build/katowice_cal/final.odb"
 says    = "TRUNK FAIL"
 needs   = ["build/katowice_cal/final.odb"]
 
+[[fault]]
+name    = "trunk_near_signal"
+build   = "FAULT_DB=build/katowice_cal/final.odb openroad -no_init -exit tests/faults/trunk_near_signal.tcl"
+command = "make trunk-report TRUNK_DB=build/katowice_cal/final.odb"
+says    = "TRUNK FAIL"
+needs   = ["build/katowice_cal/final.odb"]
+
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
