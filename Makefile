@@ -159,7 +159,7 @@ $(FLOW_STAMPS)/10_grt: flow/10_grt.tcl flow/sram_drivers.tcl $(FLOW_TRUNK) $(FLO
 $(FLOW_BUILD)/10_grt.odb: $(FLOW_STAMPS)/10_grt
 	$(call flow_run,10_grt,$(OPENROAD_PNR) flow/10_grt.tcl)
 
-$(FLOW_STAMPS)/11_drt: flow/11_drt.tcl flow/sram_drivers.tcl $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/10_grt.odb FORCE
+$(FLOW_STAMPS)/11_drt: flow/11_drt.tcl flow/sram_drivers.tcl flow/antenna_pins.tcl $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/10_grt.odb FORCE
 	$(flow_stamp)
 $(FLOW_BUILD)/11_drt.odb: $(FLOW_STAMPS)/11_drt
 	$(call flow_run,11_drt,$(OPENROAD_PNR) flow/11_drt.tcl)

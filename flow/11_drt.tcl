@@ -6,6 +6,7 @@ source $flow_dir/clock_trunk.tcl
 source $flow_dir/reset_tree.tcl
 source $flow_dir/sram_drivers.tcl
 source $flow_dir/trunk_wire.tcl
+source $flow_dir/antenna_pins.tcl
 set_thread_count $stage_threads
 open_checkpoint 10_grt
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -109,6 +110,24 @@ while 1 {
     save_released
 }
 
+# Pins that the rounds above leave over the ratio get diodes of their own
+# (antenna_pins.tcl).
+set pin_rounds 0
+while {$antennas && $pin_rounds < 2} {
+    check_antennas -report_violating_nets -report_file $report_dir/11_drt.antenna.rpt
+    set pins [antenna_pins $report_dir/11_drt.antenna.rpt]
+    if {![llength $pins]} { error "11_drt: $antennas nets fail the antenna rule, and the report names no pin" }
+    remove_fillers
+    add_pin_diodes $pins $diode_cell
+    filler_placement $fill_masters
+    global_connect
+    set violations [route_in_detail]
+    incr pin_rounds
+    set antennas [check_antennas -report_file $report_dir/11_drt.antenna.rpt]
+    stage_log "antenna pin round $pin_rounds: [llength $pins] pins given a diode, $violations routing violations, $antennas nets left"
+    save_released
+}
+
 # ---------------------------------------------------------------------------
 # Report and save
 # ---------------------------------------------------------------------------
@@ -124,6 +143,7 @@ puts $report [format "  %-34s %12d" "router violations" $violations]
 puts $report [format "  %-34s %12d" "nets failing the antenna rule" $antennas]
 puts $report [format "  %-34s %12d" "trunk nets failing it, released" $trunk_antennas]
 puts $report [format "  %-34s %12d" "antenna repair rounds" $antenna_rounds]
+puts $report [format "  %-34s %12d" "rounds of diodes at pins" $pin_rounds]
 puts $report [format "  %-34s %12d" "fill and decap cells" [fill_count]]
 close $report
 tee -file $report_dir/11_drt.txt -append -quiet {report_wire_length -detailed_route -summary}

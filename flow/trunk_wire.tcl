@@ -339,6 +339,7 @@ proc trunk_wire::hold {} {
                     foreach name [dict get $stack_vias $layer] {
                         odb::dbSBox_create $swire [$tech findVia $name] $x $y NONE
                     }
+                    pad_box $swire met3 $x $y $figures
                 }
                 seg {
                     lassign $record kind layer x0 y0 x1 y1
@@ -349,12 +350,24 @@ proc trunk_wire::hold {} {
                 via3 {
                     lassign $record kind x y
                     odb::dbSBox_create $swire [$tech findVia $up_via] $x $y NONE
+                    pad_box $swire met3 $x $y $figures
+                    pad_box $swire met4 $x $y $figures
                 }
             }
         }
         incr count
     }
     return $count
+}
+
+# A via pad that no segment covers, where a stack or a via3 leaves a row
+# straight up or down, would keep only the layer's spacing, so it is held
+# as a square of the rule's width grown by the layer's spacing.
+proc trunk_wire::pad_box {swire layer x y figures} {
+    lassign [dict get $figures $layer] width gap layer_gap
+    set half [expr {$width / 2 + $layer_gap}]
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] \
+        [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}] NONE
 }
 
 proc trunk_wire::release {} {
