@@ -262,8 +262,12 @@ the function.
      - Run 004: 6.25 mm of trunk wire in 1,116 short pieces on met1 and
        met2, and the trunk report exempted 4 um around every pin
      - serious
-     - The trunk is routed by script on met3 and met4 before signal
-       routing, and the report exempts only the via stack at a pin
+     - Closed in run 015. The trunk is wired by script on met3 and met4
+       after the tree (9_trunk, plan 8.1), with a via stack on every pin,
+       and held through every route; the report exempts only the via
+       stack at a pin. The routers with the trunk's layers and rule (runs
+       003 to 013) and the trunk put back after the ECO (runs 007 to 009)
+       had left 9.9 mm on met1 and met2
      - own trunk report, its planted met2 fault
    * - 25
      - Every arc into an SRAM is extrapolated beyond its table
@@ -321,9 +325,10 @@ the function.
      - Closed at the cause: every repair now happens before detailed
        routing (runs 011 to 013), so the ECO has nothing to route. Run
        012 still ran two rounds for one SRAM pin and left one short; run
-       013 ran none and sign-off found no short or marker. The put-back
-       stays for a run whose ECO must route. Holding the trunk as fixed
-       metal (run 009) stuck at 479 met3 markers in an antenna round
+       013 ran none and sign-off found no short or marker. Since run
+       014 the trunk is held as special wiring through the ECO's routes
+       and rebuilt from its scripted wiring after them, so nothing is
+       put back (row 35)
      - sign-off ``routing``, ``lvs``, ``drc`` (run 013)
    * - 32
      - Repair sizes mended SRAM drivers down again
@@ -343,7 +348,53 @@ the function.
        nets unrouted: 1,613 markers after the first iteration, 342
        without the spacing)
      - minor
-     - Open. With the spacing held, run 009's first main route cleared
-       such markers, but the antenna round stuck in the same way as
-       without it
-     - none yet (no own spacing check)
+     - Closed in run 015. The held trunk is grown by the layer's spacing,
+       via pads that no segment covers included (run 014: 380 signal
+       shapes within 0.6 um of bare pads before this). The trunk report
+       counts every other net's met3 and met4 within twice the layer's
+       spacing and fails on any
+     - own trunk report, its planted fault ``trunk_near_signal``
+   * - 34
+     - Setup lost with a scripted trunk
+     - Run 010: setup -0.308 ns at 11_drt against +0.012 ns with the
+       routers' trunk, cause not traced
+     - serious
+     - Closed. While held, the trunk had no parasitics in the repair of
+       10_grt and 11_drt, which then saw tap means 0.308 ns apart where
+       the wire gives 0.229 ns. Each held trunk net now carries its
+       wire's capacitance as a load. Run 014: +0.062 ns on the ECO's
+       extraction against +0.071 ns for run 013's flow
+     - path comparison in run 014, sign-off ``slack``
+   * - 35
+     - The ECO must route around a held trunk
+     - Run 010: the ECO found no route guides for the scripted trunk
+     - serious
+     - Closed. The trunk stays held through the round's incremental
+       global route and detailed route, and is released before the save.
+       Run 014, on a copy with one hold buffer taken out: one round, 6
+       nets routed again, 0 markers, every trunk net unchanged, TRUNK PASS
+     - ECO test in run 014
+   * - 36
+     - The nets from gate clones to taps hold most of the stray trunk
+     - Run 013: 664 such nets, 6,391 um on met1 and met2
+     - minor
+     - Closed. They are wired by script like the rest. A clone driving
+       its registers directly would give about twice the tap's
+       transition (164 ps against 73 ps into 52 fF at typical), over the
+       150 ps bar at the clock pins (run 014, section 5)
+     - own clock report, sign-off ``clocks``
+   * - 37
+     - No document says what the cells added after placement are
+     - Run 013: 65,744 final cells against 57,571 placed
+     - minor
+     - Closed. ``make cell-census`` gives the final cells by function,
+       with a check that every cell has exactly one class
+     - release record (run 015)
+   * - 38
+     - A gate stays over the antenna ratio after the repair rounds
+     - Run 014: one scan enable net at met3 side ratio 917 after three
+       rounds, whose diodes went to other pins
+     - serious
+     - Closed. Every pin still over the ratio gets a diode of its own
+       beside its cell, then the net is routed again
+     - sign-off ``antenna``

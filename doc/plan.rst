@@ -553,6 +553,23 @@ On the extracted release database (run 013) the clock pins lie between
 2.734 and 3.046 ns at the slow corner, inside the 3.30 ns budget, with a
 skew of 0.312 ns against the 0.45 ns budget.
 
+The trunk is every net from the ``clk`` port to the taps' inputs: the
+port net, the nets that the trunk's inverters drive and the gate clones'
+outputs, 772 nets in all. It is wired by script after the tree, not by
+the routers (stage 9_trunk). Every pin gets a via stack straight from its
+li1 or met1 shape to met3. The nets run on one met3 track along the
+middle of each cell row and on met4 up and down a column, both 0.6 um
+wide, 0.9 um from any other trunk net and 0.6 um from any other shape.
+The row middle lies 1.36 um from each rail, so a met3 wire passes under a
+met4 strap clear of the grid's via pads on the rails. A load's met3 that
+meets its driver only through met4 is at most 25 um long, which keeps
+every gate under the antenna ratio. Through global routing, detailed
+routing and the ECO the trunk is held as special wiring grown by the
+layer's spacing, so that the routers keep the rule's spacing from it;
+every saved routed database holds it as ordinary wire. Repair ahead of
+detailed routing sees each trunk net's wire capacitance as a load on the
+net.
+
 ``pclk`` has its own small tree near the north edge.
 
 8.2 Scan
