@@ -225,11 +225,49 @@ proc slew_miss_drivers {} {
     return $found
 }
 
+# An SRAM input over its limit behind a buf_4 that also drives other
+# loads stays over it when more buffers go halfway (release 1.3: addr0[0]
+# of u_chan_i.u_acc_lo at 0.31 ns after two rounds, its driver 85 um off
+# in the macro gap). Such a pin gets a buf_4 of its own just outside the
+# macro's nearest edge.
+proc buffer_macro_inputs {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set step [ord::microns_to_dbu 3.0]
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set iterm [odb_iterm $name]
+        if {$iterm eq "NULL"} { error "eco: no pin $name in the database" }
+        if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} continue
+        lappend drivers [[$iterm getNet] getFirstOutput]
+        set macro [[$iterm getInst] getBBox]
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set gaps [list [expr {$y - [$macro yMin]}] [expr {[$macro yMax] - $y}] [expr {$x - [$macro xMin]}] [expr {[$macro xMax] - $x}]]
+        switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+            0 { set y [expr {[$macro yMin] - $step}] }
+            1 { set y [expr {[$macro yMax] + $step}] }
+            2 { set x [expr {[$macro xMin] - $step}] }
+            3 { set x [expr {[$macro xMax] + $step}] }
+        }
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins $name] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name macro_in_buffer -net_name macro_in
+        stage_log "buffered $name at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+    }
+    return $drivers
+}
+
 proc mend_slew_misses {} {
     set swapped 0
     set buffered 0
     set strong [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+    set macro_drivers [buffer_macro_inputs]
     foreach driver [slew_miss_drivers] {
+        if {$driver in $macro_drivers} continue
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
@@ -259,7 +297,7 @@ proc mend_slew_misses {} {
             incr buffered
         }
     }
-    return "$swapped buffers swapped for buf_4, $buffered drivers buffered"
+    return "[llength $macro_drivers] SRAM inputs buffered, $swapped buffers swapped for buf_4, $buffered drivers buffered"
 }
 
 set original [dict create]

@@ -184,3 +184,15 @@ report of the run. A dash marks a figure that the run did not record.
      - 503,841
      - 48.27%
      - 013_release_1_2.rst
+   * - 014
+     - d6691b9 (trunk wired by script, 9_trunk)
+     - detailed route and the ECO's extraction (ECO test on a copy)
+     - +0.062
+     - 0
+     - \-
+     - 0
+     - 0 router markers; 380 signal shapes inside the trunk's spacing
+     - \-
+     - \-
+     - \-
+     - 014_scripted_trunk_flow.rst

@@ -37,7 +37,7 @@ set class_table {
     {hold     hold      added   {*}                                                  {^hold[0-9]+$}}
     {setup    repair    added   {*}                                                  {^(rebuffer|split|clone)[0-9]+$}}
     {design   repair    added   {*}                                                  {^(wire|max_cap|max_length|load_slew|fanout|place|input|output)[0-9]+$}}
-    {eco      repair    added   {*}                                                  {^(macro_out_buffer|slew_buffer)[0-9]+$}}
+    {eco      repair    added   {*}                                                  {^(macro_out_buffer|macro_in_buffer|slew_buffer)[0-9]+$}}
     {scan     scan      added   {*}                                                  {^scan_(in|out)_buffer_[0-9]+$}}
 }
 

@@ -81,7 +81,7 @@ wait $flow_pid
 cat "$BUILD/lane_checks.out" "$BUILD/lane_flow.out"
 
 # Every step must have left a result, or the tally fails.
-expected="cases model unit signoff_function flow signoff_early floorplan scan_shift reset_xcheck"
+expected="cases model unit signoff_function flow signoff_early floorplan scan_shift reset_xcheck trunk"
 passed=0
 failed=0
 for name in $expected; do
