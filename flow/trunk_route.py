@@ -292,6 +292,19 @@ def place_stacks(grid, shapes, nets, order):
 
 
 
+def recent_via(came, state, origin, r, i):
+    """Whether one of the last few steps before state changed layer on row
+    r one to three columns from column i."""
+    for _ in range(6):
+        if state == origin or state not in came:
+            return False
+        previous = came[state]
+        if previous[0] != state[0] and previous[1] == r and 0 < abs(previous[2] - i) <= 3:
+            return True
+        state = previous
+    return False
+
+
 def route_net(grid, net_id, net, via_cost, reach):
     """Grow a tree from the driver's node to every other pin's node, each
     pin searched from its own node back to the tree. Returns the set of
@@ -383,6 +396,16 @@ def route_net(grid, net_id, net, via_cost, reach):
             for nxt, c in moves:
                 nl, nr, ni, nphase = nxt
                 if not grid.free(nl, nr, ni, net_id):
+                    continue
+                # met4 of the net's own tree one to three columns away on
+                # the same row would leave a gap under the layer's spacing,
+                # or via3 cuts too close
+                if nl == MET4 and (nl, nr, ni) not in tree and any(
+                        (MET4, nr, ni + k) in tree for k in (-3, -2, -1, 1, 2, 3)):
+                    continue
+                # nor may the path itself climb or drop again within three
+                # columns of its last via on the row
+                if nl != layer and recent_via(came, state, origin, r, i):
                     continue
                 # met3 of the tree that is not joined to the driver on met3
                 # is another load's, and is entered only from met4

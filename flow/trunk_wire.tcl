@@ -100,10 +100,46 @@ proc trunk_wire::covered {x y half rects} {
     return 1
 }
 
+# met1 of the cell's other pins and obstructions, which the met1 pad of a
+# stack on an li1 pin must clear by the layer's spacing (clkinv_16 has its
+# input on met1 across the cell's middle, where run 015's output stacks
+# shorted to it)
+proc trunk_wire::other_met1 {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        if {$mterm eq [$iterm getMTerm] || [$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [$layer getName] eq "met1"} { lappend shapes [placed_box $inst $box] }
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "met1"} { lappend shapes [placed_box $inst $box] }
+    }
+    return $shapes
+}
+
+proc trunk_wire::clear_of {x y shapes} {
+    # the met1 pad of M1M2_PR, which covers L1M1_PR's, and met1 spacing
+    set half_x [expr {160 + 140}]
+    set half_y [expr {130 + 140}]
+    foreach shape $shapes {
+        lassign $shape lx ly ux uy
+        if {$x - $half_x < $ux && $lx < $x + $half_x && $y - $half_y < $uy && $ly < $y + $half_y} { return 0 }
+    }
+    return 1
+}
+
 proc trunk_wire::candidates {iterm step row_y pitch} {
     variable row_margin_um
     variable candidates
     set inst [$iterm getInst]
+    set others [other_met1 $iterm]
     lassign [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]] cell_low cell_high
     set middle [expr {($cell_low + $cell_high) / 2}]
     set margin [dbu $row_margin_um]
@@ -131,6 +167,7 @@ proc trunk_wire::candidates {iterm step row_y pitch} {
             for {set column $first} {$column <= $last} {incr column} {
                 set x [expr {$column * $step}]
                 if {![covered $x $y $half $rects]} continue
+                if {$layer eq "li1" && ![clear_of $x $y $others]} continue
                 lappend found [list [expr {abs($y - $middle) + abs($x - $centre) / 4}] $x $y $layer]
             }
         }
@@ -370,11 +407,14 @@ proc trunk_wire::pad_box {swire layer x y figures} {
         [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}] NONE
 }
 
+# A via pad that no segment covers is below met3's minimum area (0.24 um2),
+# so each stack's top and each via3 get a met3 square of the rule's width.
 proc trunk_wire::release {} {
     variable stack_vias
     variable up_via
     set tech [ord::get_db_tech]
     set figures [rule_figures]
+    set pad [expr {[lindex [dict get $figures met3] 0] / 2}]
     set count 0
     foreach net [nets] {
         set records [wiring $net]
@@ -393,6 +433,7 @@ proc trunk_wire::release {} {
                     $encoder newPath [$tech findLayer $layer] ROUTED
                     $encoder addPoint $x $y
                     foreach name $vias { $encoder addTechVia [$tech findVia $name] }
+                    $encoder addRect -$pad -$pad $pad $pad
                 }
                 seg {
                     lassign $record kind layer x0 y0 x1 y1
@@ -404,6 +445,7 @@ proc trunk_wire::release {} {
                     lassign $record kind x y
                     $encoder newPath [$tech findLayer met3] ROUTED [lindex [dict get $figures met3] 3]
                     $encoder addPoint $x $y
+                    $encoder addRect -$pad -$pad $pad $pad
                     $encoder addTechVia [$tech findVia $up_via]
                 }
             }
