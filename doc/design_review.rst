@@ -262,12 +262,12 @@ the function.
      - Run 004: 6.25 mm of trunk wire in 1,116 short pieces on met1 and
        met2, and the trunk report exempted 4 um around every pin
      - serious
-     - Closed in run 015. The trunk is wired by script on met3 and met4
-       after the tree (9_trunk, plan 8.1), with a via stack on every pin,
-       and held through every route; the report exempts only the via
-       stack at a pin. The routers with the trunk's layers and rule (runs
-       003 to 013) and the trunk put back after the ECO (runs 007 to 009)
-       had left 9.9 mm on met1 and met2
+     - The trunk is wired by script on met3 and met4 after the tree
+       (9_trunk, plan 8.1), with a via stack on every pin, and held
+       through every route; the report exempts only the via stack at a
+       pin. Run 015: TRUNK PASS on the final database, where the routers
+       (runs 003 to 013) had left 9.9 mm on met1 and met2. Open until a
+       run passes sign-off with it (row 39)
      - own trunk report, its planted met2 fault
    * - 25
      - Every arc into an SRAM is extrapolated beyond its table
@@ -348,9 +348,10 @@ the function.
        nets unrouted: 1,613 markers after the first iteration, 342
        without the spacing)
      - minor
-     - Closed in run 015. The held trunk is grown by the layer's spacing,
-       via pads that no segment covers included (run 014: 380 signal
-       shapes within 0.6 um of bare pads before this). The trunk report
+     - Closed in run 015's trunk report. The held trunk is grown by the
+       layer's spacing, via pads that no segment covers included (run
+       014: 380 signal shapes within 0.6 um of bare pads before this).
+       The trunk report
        counts every other net's met3 and met4 within twice the layer's
        spacing and fails on any
      - own trunk report, its planted fault ``trunk_near_signal``
@@ -389,7 +390,7 @@ the function.
      - minor
      - Closed. ``make cell-census`` gives the final cells by function,
        with a check that every cell has exactly one class
-     - release record (run 015)
+     - run 015 record
    * - 38
      - A gate stays over the antenna ratio after the repair rounds
      - Run 014: one scan enable net at met3 side ratio 917 after three
@@ -398,3 +399,14 @@ the function.
      - Closed. Every pin still over the ratio gets a diode of its own
        beside its cell, then the net is routed again
      - sign-off ``antenna``
+   * - 39
+     - The scripted trunk's own geometry breaks the layout rules
+     - Run 015: 93 met1 shorts where a clkinv_16's output stack met its
+       input pin's met1, 634 met3 pads under the minimum area, 5 via3
+       pairs of one net 0.23 um apart, 1 met4 gap of one net; no router
+       checks the held trunk
+     - serious
+     - Open. Fixed in 9_trunk at 7f868e7 (stacks clear the cell's other
+       met1, met3 squares at stack tops and via3s, a net's met4 keeps
+       three columns from its own); no routed database has the fixes yet
+     - sign-off ``routing``, ``drc``, ``lvs``

@@ -196,3 +196,15 @@ report of the run. A dash marks a figure that the run did not record.
      - \-
      - \-
      - 014_scripted_trunk_flow.rst
+   * - 015
+     - 4c78cbc and d5a9805 (scripted trunk, first sign-off)
+     - sign-off (SIGNOFF FAIL on the trunk's geometry) and own checks
+     - +0.045
+     - 0
+     - +0.078
+     - 0
+     - 93 met1 shorts, 634 met3 min-area, 5 via3 and 1 met4 spacing (trunk)
+     - 65,762
+     - 503,430
+     - \-
+     - 015_scripted_trunk_signoff.rst

@@ -86,21 +86,26 @@ report, floorplan check, scan shift and reset X check pass. Mutant 92
 survives in sign-off but is proved harmless at every port of the Farrow
 unit (`make proof-farrow`, `doc/plan.rst` section 11.2).
 
-Open, with causes in `runs/013_release_1_2.rst` and `signoff/pending`:
-the trunk keeps 9,943 um of met1 and met2 from the detailed router's pin
-access at the trunk's inverter, gate and tap pins, so the trunk report
-fails, and with it sign-off's `faults` check. Three approaches missed it:
-the routers with the trunk's layer range and rule, the trunk held as
-fixed metal through the ECO (run 009, stuck at 479 met3 spacing markers
-in an antenna round), and the trunk wired by script on met3 and met4
-(run 010, TRUNK PASS and no router marker at 11_drt, but -0.308 ns of
-setup and an ECO that could not start). The last two were on a branch
-that was not kept, so their scripts are not in this repository. Since
-the ECO no longer routes, the scripted trunk's obstacle is gone, and it
-is the next approach. Detailed routing may leave signal wire within the
-trunk's 0.6 um rule spacing, which no check of the project measures. The
-design exceeds the planned size (65,744 final cells and 57,571 placed
-against 37,000, `doc/plan.rst` section 10).
+Since run 014 the flow on main wires the clk trunk by script on met3 and
+met4 (stage 9_trunk, `doc/plan.rst` section 8.1) and holds it through
+every route, the ECO's included (`runs/014_scripted_trunk_flow.rst`).
+The trunk report now also measures the rule's double spacing. Run 015
+took this flow through sign-off (`runs/015_scripted_trunk_signoff.rst`):
+the trunk report passed (all 60.2 mm on met3 and met4 at 0.6 um, no
+other shape within 0.6 um), and so did timing (setup +0.045 ns, hold
++0.078 ns), electrical, clocks, antennas, IR drop and the own clock,
+floorplan, scan and reset checks. Its verdict was SIGNOFF FAIL, because
+the trunk's own geometry broke routing, DRC and LVS: 93 met1 shorts at
+the clock inverters' output stacks, 634 met3 pads under the minimum
+area, 5 via3 pairs and one met4 gap within one net.
+
+Open, with causes in `runs/015_scripted_trunk_signoff.rst` and
+`signoff/pending`: the fixes for those four faults are in 9_trunk at
+commit 7f868e7, and no routed database has them yet; a full run with
+them had not ended when this was written. Release 1.2 (run 013) remains
+the released design, and its views, figures and pending list stay
+committed. The design exceeds the planned size (65,744 final cells and
+57,571 placed against 37,000, `doc/plan.rst` section 10).
 
 ## Tools
 
@@ -113,11 +118,12 @@ sky130 SRAM macros under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check that CI runs (`scripts/ci.sh`), closing with `N passed, M failed`; the flow to scan stitching (8 threads) and the checks that need no layout run side by side, about 18 minutes on 15 cores |
+| `make ci` | the test command: every check that CI runs (`scripts/ci.sh`), closing with `N passed, M failed`; the flow to scan stitching, the clock tree and the trunk's wiring (8 threads) and the checks that need no layout run side by side, about 21 minutes on 15 cores |
 | `make` | the flow to the final GDS |
 | `make signoff` | rebuild to GDS, then the signoff command and the own checks (hours, outside CI) |
-| `make synth`, `floorplan`, `taps`, `pdn`, `scan`, `gplace`, `dplace`, `stitch`, `cts`, `route`, `final`, `gds`, `eco` | one stage with what it needs |
+| `make synth`, `floorplan`, `taps`, `pdn`, `scan`, `gplace`, `dplace`, `stitch`, `cts`, `trunk`, `grt`, `route`, `eco`, `final`, `gds` | one stage with what it needs |
 | `make scan-shift`, `reset-xcheck`, `clock-report`, `trunk-report` | the own checks on a database |
+| `make cell-census` | the final cells by function, with count and area |
 | `make handoff` | the views for the top level (GDS, abstract, timing models, netlists, parasitics, constraints, grade set-up), each read back |
 | `make handoff-views` | `make handoff`, then the abstract and timing models copied to `views/` for committing |
 | `make check-floorplan` | the floorplan, pin, macro and scan targets on a placed database |
