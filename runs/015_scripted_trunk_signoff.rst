@@ -245,3 +245,6 @@ ended when this record was written.
 - The release was not made, and ``--release`` was not run.
 - The views, figures and pending list of release 1.2 stay committed.
 - Timing into and out of the SRAMs remains an estimate (plan section 9).
+- The picture ``runs/figures/run015_routed.png`` is this run's
+  ``reports/13_final.png`` scaled to 640 pixels wide with ImageMagick's
+  ``convert -resize 640x``.
