@@ -265,9 +265,8 @@ the function.
      - The trunk is wired by script on met3 and met4 after the tree
        (9_trunk, plan 8.1), with a via stack on every pin, and held
        through every route; the report exempts only the via stack at a
-       pin. Run 015: TRUNK PASS on the final database, where the routers
-       (runs 003 to 013) had left 9.9 mm on met1 and met2. Open until a
-       run passes sign-off with it (row 39)
+       pin. Closed in run 016: TRUNK PASS and SIGNOFF PASS, where the
+       routers (runs 003 to 013) had left 9.9 mm on met1 and met2
      - own trunk report, its planted met2 fault
    * - 25
      - Every arc into an SRAM is extrapolated beyond its table
@@ -406,7 +405,8 @@ the function.
        pairs of one net 0.23 um apart, 1 met4 gap of one net; no router
        checks the held trunk
      - serious
-     - Open. Fixed in 9_trunk at 7f868e7 (stacks clear the cell's other
-       met1, met3 squares at stack tops and via3s, a net's met4 keeps
-       three columns from its own); no routed database has the fixes yet
+     - Closed in run 016 (sign-off routing, DRC and LVS pass). Stacks
+       clear the cell's other met1, stack tops and via3s get met3 squares
+       of the rule's width, and a net's met4 keeps three columns from its
+       own
      - sign-off ``routing``, ``drc``, ``lvs``

@@ -522,22 +522,22 @@ Insertion delay is measured from the ``clk`` port to every register and
 macro clock pin. The stage delays at the slow corner with the aging
 derate, with placement and with global-route parasitics, and the budget
 derived from them are given below, with the delays measured on the
-extracted final database of run 015 (``scripts/clock_stages.tcl``), the
-first whose trunk is wired by script.
+extracted release database of run 016 (``scripts/clock_stages.tcl``),
+whose trunk is wired by script.
 
 =====================  ======  ============  ============  ============  ========
 Part                   Stages  Placed (ns)   Global route  Routed (ns)   Budget
 =====================  ======  ============  ============  ============  ========
 port to root           2       0.97          1.09          1.04          1.10 ns
-H-tree                 2       0.59 to 0.68  0.68 to 0.77  0.64 to 0.74  0.75 ns
-node and leaf          2       0.44 to 0.71  0.49 to 0.77  0.47 to 0.73  0.70 ns
+H-tree                 2       0.59 to 0.68  0.68 to 0.77  0.64 to 0.73  0.75 ns
+node and leaf          2       0.44 to 0.71  0.49 to 0.77  0.47 to 0.74  0.70 ns
 clock gate             1       0.34 to 0.41  0.35 to 0.44  0.35 to 0.42  0.45 ns
 tap                    1       0.22 to 0.32  0.23 to 0.32  0.23 to 0.33  0.30 ns
-every clock pin        8       2.77 to 2.98  3.02 to 3.30  2.86 to 3.24  3.30 ns
+every clock pin        8       2.77 to 2.98  3.02 to 3.30  2.87 to 3.24  3.30 ns
 =====================  ======  ============  ============  ============  ========
 
 Two routed stages exceed their share slightly: the slowest node and leaf
-pair by 0.03 ns and the slowest tap by 0.03 ns. The whole path stays
+pair by 0.04 ns and the slowest tap by 0.03 ns. The whole path stays
 inside its 3.30 ns budget.
 
 The 0.2 ns left against the 3.5 ns limit covers detailed routing. The
@@ -555,9 +555,9 @@ routing                    0.15 ns
 skew, against 0.6 ns       0.45 ns
 =========================  ========
 
-On the extracted final database of run 015 the clock pins lie between
-2.862 and 3.245 ns at the slow corner, inside the 3.30 ns budget, with a
-skew of 0.383 ns against the 0.45 ns budget. The worst clock net
+On the extracted release database (run 016) the clock pins lie between
+2.869 and 3.248 ns at the slow corner, inside the 3.30 ns budget, with a
+skew of 0.379 ns against the 0.45 ns budget. The worst clock net
 transition is 0.448 ns, on the feed into the root, against 0.5 ns.
 
 The trunk is every net from the ``clk`` port to the taps' inputs: the

@@ -239,8 +239,7 @@ its own met4 and from its own last via on the row. 9_trunk on the same
 9_cts database then gave 33.0 mm of met3 and 27.2 mm of met4, no trunk
 net over the antenna ratio and no via3 pair of one net closer than
 0.7 um. No routed database has these fixes yet: a full run from 9_trunk
-onward (about two hours with sign-off) was started at 7f868e7 and had not
-ended when this record was written.
+onward was then made at 7f868e7 on the same build: run 016, release 1.3.
 
 - The release was not made, and ``--release`` was not run.
 - The views, figures and pending list of release 1.2 stay committed.

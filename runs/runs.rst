@@ -208,3 +208,15 @@ report of the run. A dash marks a figure that the run did not record.
      - 503,430
      - \-
      - 015_scripted_trunk_signoff.rst
+   * - 016
+     - 7f868e7 (release 1.3)
+     - routed, GDS, full sign-off (SIGNOFF PASS), one ECO round
+     - +0.047
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 65,748
+     - 503,390
+     - 48.26%
+     - 016_release_1_3.rst
