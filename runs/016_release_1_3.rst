@@ -200,8 +200,9 @@ reset X check       PASS         28 passed, 0 failed
 - The build is not one ``make signoff`` from an empty folder: the stages
   to 9_cts are run 015's, from an empty folder at 4c78cbc, since their
   scripts did not change; a fully clean run of release 1.3 was not made.
-- ``signoff run --release`` was started after the verdict; it had not
-  ended when this record was written, so its result is not recorded.
+- ``signoff run signoff/katowice_cal.toml --release`` ran after the
+  verdict in the main checkout on the same build and gave ``SIGNOFF PASS
+  katowice_cal: 32 passed; not applicable: frozen, levels``.
 - Timing into and out of the SRAMs remains an estimate (plan section 9).
 - The picture ``runs/figures/routed.png`` is this run's
   ``reports/13_final.png`` scaled to 640 pixels wide with ImageMagick's

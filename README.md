@@ -81,9 +81,10 @@ layers, width and double spacing and passes. Mutant 92 survives in
 sign-off but is proved harmless at every port of the Farrow unit (`make
 proof-farrow`, `doc/plan.rst` section 11.2).
 
-Open: `signoff run --release` was started on this build after the
-verdict and its result is recorded in `runs/016_release_1_3.rst` only if
-it ended before this README was written. The build of run 016 was not one
+`signoff run signoff/katowice_cal.toml --release` then ran on the same
+build and passed with the same verdict (`runs/016_release_1_3.rst`).
+
+Open: The build of run 016 was not one
 run from an empty folder: the stages to the clock tree are run 015's,
 made from an empty folder at 4c78cbc, and the rest ran at 7f868e7 on the
 same build (their scripts unchanged since), so a fully clean `make
