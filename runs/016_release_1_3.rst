@@ -50,7 +50,7 @@ Stage         Seconds   Stage         Seconds
 7_dplace      17        11_drt        2,946
 8_stitch      46        12_eco        496
 13_final      101       handoff       352
-sign-off      1,486 (second run 1,391)
+sign-off      1,486     second run    1,391
 ============  ========  ============  ========
 
 2 Routed design and ECO
@@ -199,7 +199,9 @@ reset X check       PASS         28 passed, 0 failed
 
 - The build is not one ``make signoff`` from an empty folder: the stages
   to 9_cts are run 015's, from an empty folder at 4c78cbc, since their
-  scripts did not change; a fully clean run of release 1.3 was not made.
+  scripts did not change. Run 017 then built b456fc5 once from an empty
+  folder and got every database and report of this run again, byte for
+  byte (``017_clean_rebuild.rst``).
 - ``signoff run signoff/katowice_cal.toml --release`` ran after the
   verdict in the main checkout on the same build and gave ``SIGNOFF PASS
   katowice_cal: 32 passed; not applicable: frozen, levels``.

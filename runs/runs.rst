@@ -220,3 +220,15 @@ report of the run. A dash marks a figure that the run did not record.
      - 503,390
      - 48.26%
      - 016_release_1_3.rst
+   * - 017
+     - b456fc5 (release 1.3, empty build folder)
+     - full rebuild to GDS, sign-off (SIGNOFF PASS), ``--release``; equal to run 016
+     - +0.047
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 65,748
+     - 503,390
+     - 48.26%
+     - 017_clean_rebuild.rst

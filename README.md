@@ -84,12 +84,16 @@ proof-farrow`, `doc/plan.rst` section 11.2).
 `signoff run signoff/katowice_cal.toml --release` then ran on the same
 build and passed with the same verdict (`runs/016_release_1_3.rst`).
 
-Open: The build of run 016 was not one
-run from an empty folder: the stages to the clock tree are run 015's,
-made from an empty folder at 4c78cbc, and the rest ran at 7f868e7 on the
-same build (their scripts unchanged since), so a fully clean `make
-signoff` of release 1.3 has not been run. The design exceeds the planned
-size (65,748 final cells against 37,000, `doc/plan.rst` section 10).
+Run 017 (`runs/017_clean_rebuild.rst`) then built the release commit
+b456fc5 once from an empty build folder with `make signoff
+SIGNOFF_ARGS=--record` (114 minutes on 15 cores): SIGNOFF PASS, every
+own check passing, every stage database, report and view equal to run
+016's byte for byte (the GDS and SPEF apart from their dates), and
+`runs/signoff.csv` written unchanged. A second `make signoff` and
+`--release` on that build passed with the verdict above.
+
+Open: the design exceeds the planned size (65,748 final cells against
+37,000, `doc/plan.rst` section 10), which stays in the pending list.
 
 ## Tools
 
