@@ -210,10 +210,12 @@ flow-clean:
 #   paths         worst setup slack by path class on FLOW_DB (default 7_dplace)
 #   proof-farrow  cal_farrow against its lane1 load mutant, then the planted
 #                 lane swap, which must fail (about 8 minutes)
+#   proof-bridge  cal_apb_bridge against its hold flag mutant, then the
+#                 planted one-stage flag, which must fail (seconds)
 #   signoff       rebuild to GDS, then the signoff command and the own checks
 #                 (scripts/signoff_all.sh; hours, outside CI)
 
-.PHONY: ci cases unit bench model-long paths proof-farrow signoff
+.PHONY: ci cases unit bench model-long paths proof-farrow proof-bridge signoff
 
 signoff:
 	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff_all.sh
@@ -242,6 +244,10 @@ proof-farrow:
 	sby -f --prefix $(PROOF_BUILD)/farrow_lane tests/proof/farrow_lane.sby lane1_stuck
 	sby -f --prefix $(PROOF_BUILD)/farrow_lane tests/proof/farrow_lane.sby lane1_stuck_async
 	sby -f --prefix $(PROOF_BUILD)/farrow_lane tests/proof/farrow_lane.sby lane1_swapped; test $$? -eq 2
+
+proof-bridge:
+	sby -f --prefix $(PROOF_BUILD)/bridge_hold tests/proof/bridge_hold.sby first_free
+	sby -f --prefix $(PROOF_BUILD)/bridge_hold tests/proof/bridge_hold.sby one_stage; test $$? -eq 2
 
 # ---------------------------------------------------------------------------
 # Scan stitching and test checks

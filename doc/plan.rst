@@ -730,9 +730,15 @@ Mutant    Change                                    Why no port shows it
           sync_first`` loses its reset              its reset the hold flag can rise one pclk edge
                                                     early after presetn, while the acknowledge
                                                     copy still holds its reset value of 1, so no
-                                                    access can start in that cycle. A model-check
-                                                    of the bridge alone (both resets, free clock
-                                                    order) proved its ports equal to the original.
+                                                    access can start in that cycle. A proof of
+                                                    the bridge alone against the mutant, from a
+                                                    common start in a pclk-side reset with pclk,
+                                                    clk and every reset free after it, shows
+                                                    every port equal, by PDR in 9 s
+                                                    (``tests/proof/bridge_hold.sby``, ``make
+                                                    proof-bridge``, run in CI). A hold flag of
+                                                    one stage, planted in the same proof, fails
+                                                    it in 6 steps.
 92        ``u_chan_i.u_farrow.lane1_value`` takes   The multiplier keeps a product made from
           the finish value in every cycle without   this register only for the cubes of taps 0
           a lane1 coefficient load                  and 2 and the chain issues in odd cycles. In

@@ -77,9 +77,10 @@ the main chain on the flow's own extraction, and the hand-off views
 by script on met3 and met4 (stage 9_trunk, plan section 8.1) and held
 through every route, the ECO's included (`runs/014_scripted_trunk_flow.rst`
 to `runs/016_release_1_3.rst`). The trunk report measures the trunk's
-layers, width and double spacing and passes. Mutant 92 survives in
-sign-off but is proved harmless at every port of the Farrow unit (`make
-proof-farrow`, `doc/plan.rst` section 11.2).
+layers, width and double spacing and passes. Two mutants survive in
+sign-off, and each is proved to change no port of its unit: mutant 14 of
+the APB bridge (`make proof-bridge`, in CI) and mutant 92 of the Farrow
+unit (`make proof-farrow`), `doc/plan.rst` section 11.2.
 
 `signoff run signoff/katowice_cal.toml --release` then ran on the same
 build and passed with the same verdict (`runs/016_release_1_3.rst`).
@@ -98,7 +99,8 @@ Open: the design exceeds the planned size (65,748 final cells against
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off; only
-SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD, Verilator,
+SIGNOFF PASS is signed off), Yosys with read_slang, SymbiYosys with its
+abc and yices engines, OpenROAD, Verilator,
 Icarus Verilog, KLayout, Python 3, GNU make and the sky130A PDK with the
 sky130 SRAM macros under `$PDK_ROOT`.
 
@@ -120,6 +122,7 @@ sky130 SRAM macros under `$PDK_ROOT`.
 | `make cases` | regenerate the bench's cases from the model |
 | `make model-long` | the model's convergence runs (minutes) |
 | `make paths` | worst setup slack by path class |
+| `make proof-bridge`, `proof-farrow` | the proofs that the two surviving mutants change no port, each with a planted fault that must fail |
 
 Checkpoints and reports go to `build/katowice_cal/`. A stage reruns only
 when the content of its inputs changes.
