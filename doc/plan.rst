@@ -655,10 +655,10 @@ east outputs                           6.0 ns of output delay leaves 6.9 ns from
 =======
 
 The requirements plan about 37,000 cells as placed. The cell counts at the
-first synthesis with the delay-driven mapping, and as placed, are given
-below. None of the three stage counts comes near the plan, so CAL_STAGES
-stays at 4 and the planned size is corrected to about 57,600 cells as
-placed. The design is neither padded nor cut.
+first synthesis with the delay-driven mapping, and as placed in run 002,
+are given below. None of the three stage counts comes near the plan, so
+CAL_STAGES stays at 4 and the planned size is corrected to the counts of
+release 1.3. The design is neither padded nor cut.
 
 ==========  =================  ============
 CAL_STAGES  Synthesized cells  Placed cells
@@ -672,7 +672,70 @@ The specification's size limit is a ceiling of 74,000 cells, twice the
 first estimate of 37,000, because synthesis settings alone move the count
 by about half. The corrected plan lies under it.
 
-Each channel holds about 26,700 cells. The largest units are the
+Cells are counted as in the flow's stage reports. Tie cells, clock gates
+and every buffer that the flow inserts are counted, and well taps, SRAM
+macros, fill and decap are not. The synthesized counts include the six
+macros, so synthesis at CAL_STAGES = 4 gives 56,647 standard cells.
+Release 1.3 (run 016, rebuilt identically by run 017) holds 60,271 cells
+after detailed placement and 65,748 in the final database.
+
+The placed counts of run 002 and run 016 are compared below by the parts
+of the stage report.
+
+======================  =======  =======  ==========
+Part                    Run 002  Run 016  Difference
+======================  =======  =======  ==========
+u_chan_i and u_chan_q   53,366   53,366   0
+top level               943      938      -5
+added by the flow       3,262    5,967    +2,705
+placed cells            57,571   60,271   +2,700
+======================  =======  =======  ==========
+
+Synthesis, floorplan, taps and scan replacement are the same in both runs
+and change no count, so the whole difference arises in global placement
+(6_gplace). In run 016 that stage removes 2,342 synthesized buffers (1,826
+``clkbuf_1``, 503 ``buf_1`` and 13 ``buf_2``) and inserts 5,966 buffers:
+5,660 from the repair within timing-driven placement, 188 at the ports and
+118 from ``repair_design``. The part added by the flow also holds the
+synthesized clock gate ``u_gate_free.u_gate`` in both runs. Run 002 kept
+five more synthesized cells at the top level and 2,705 fewer cells added
+by the flow. Between the two runs the scripts and settings of these stages
+changed in two respects that can move the count. The placement wire
+estimates were fitted to extraction, which gives about twice the
+capacitance of the technology LEF's met2 that run 002 used, and the SRAM
+address and mask pins were given their 0.25 ns slew limit (section 9). Run
+005, the first placement with both, also counted 60,271 cells. Run 002
+recorded only the totals above, no database of it is kept and its tool
+version was not recorded. Its 3,262 cells added by the flow therefore
+cannot be split by function, and the share of each change in the 2,705 is
+not traced.
+
+From detailed placement to the final database, run 016 adds and removes
+the cells below.
+
+=======================  ==================  ======
+Function                 Stage               Cells
+=======================  ==================  ======
+scan port buffers        8_stitch            9
+clk trunk                9_cts               809
+clk gate clones          9_cts               664
+clk gate enable buffers  9_cts               252
+pclk tree                9_cts               9
+reset tree buffers       9_cts               172
+hold buffers             9_cts, 10_grt       79
+setup repair             9_cts to 11_drt     8
+design repair            8_stitch to 12_eco  393
+ECO buffer               12_eco              1
+antenna diodes           10_grt, 11_drt      3,172
+placed cells removed     8_stitch, 9_cts     -91
+total                                        +5,477
+=======================  ==================  ======
+
+The removed cells are the nine tie cells at the scan outputs and 82
+buffers of the placement repair on the reset nets, which the reset trees
+replace.
+
+Each channel holds about 26,700 cells as placed. The largest units are the
 correction pipeline and the update engine, each with its multipliers and
 prefix adders. Delay-driven mapping keeps the prefix adders' depth and
 raises the count by a quarter over area-driven mapping, which missed the
