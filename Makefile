@@ -27,6 +27,8 @@ all: gds
 #   final gds         fill, final database, DEF, netlists and final.gds
 #   clock-report      clk insertion delay, skew and transition on CLOCK_DB
 #   trunk-report      trunk wiring by layer, width and spacing on TRUNK_DB
+#   trunk-compare     per-net trunk lengths of TRUNK_ECO's report against
+#                     TRUNK_RELEASE's
 #   cell-census       cells of CENSUS_DB by function, with count and area,
 #                     against the placed cells of PLACED_DB (7_dplace.odb)
 #   rc-check          global-route estimates against extraction on the worst
@@ -142,7 +144,7 @@ route:     $(FLOW_BUILD)/11_drt.odb
 eco:       $(FLOW_BUILD)/12_eco.odb
 final:     $(FLOW_BUILD)/final.odb
 gds:       $(FLOW_BUILD)/final.gds
-.PHONY: cts trunk grt route final gds eco clock-report trunk-report cell-census rc-check
+.PHONY: cts trunk grt route final gds eco clock-report trunk-report trunk-compare cell-census rc-check
 
 $(FLOW_STAMPS)/9_cts: flow/9_cts.tcl $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/$(CTS_FROM).odb FORCE
 	$(flow_stamp)
@@ -184,6 +186,12 @@ clock-report:
 
 trunk-report:
 	TRUNK_DB=$(TRUNK_DB) openroad -no_init -exit -threads 1 scripts/trunk_report.tcl
+
+# Every trunk net of the ECO keeps the release's length on each layer.
+TRUNK_RELEASE ?= build/katowice_cal/reports/trunk_report.txt
+TRUNK_ECO     ?= build/katowice_cal_1_4/reports/trunk_report.txt
+trunk-compare:
+	python3 scripts/trunk_compare.py $(TRUNK_RELEASE) $(TRUNK_ECO)
 
 cell-census:
 	CENSUS_DB=$(CENSUS_DB) PLACED_DB=$(PLACED_DB) openroad -no_init -exit -threads 1 scripts/cell_census.tcl
@@ -275,3 +283,126 @@ scan-shift:
 reset-xcheck:
 	bash scripts/reset_xcheck.sh $(XCHECK_DESIGN)
 include flow/handoff.mk
+
+# ---------------------------------------------------------------------------
+# Version 1.4, clipped-sample counter by ECO on release 1.3
+# ---------------------------------------------------------------------------
+# Targets:
+#   eco-copy      the sources with the patches of eco/ applied, in ECO_COPY,
+#                 and the bench's cases generated there by the patched model
+#   eco-bench     the patched copy's bench through signoff
+#
+# The frozen sources stay as they are, so that every target above still
+# builds release 1.3. The copy is made again only when the content of a
+# patch or of a source changes.
+
+ECO_COPY    ?= build/v1_4
+ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES  = design.json rtl tb model tests doc
+
+.PHONY: eco-copy eco-bench
+
+eco-copy: $(ECO_COPY)/stamp
+
+$(ECO_COPY)/stamp: $(ECO_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO_PATCHES); find $(ECO_SOURCES) -type f | LC_ALL=C sort | xargs sha256sum; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else \
+	    echo "eco: patched copy in $(ECO_COPY)"; \
+	    rm -rf $(addprefix $(ECO_COPY)/,$(ECO_SOURCES)); \
+	    cp -r $(ECO_SOURCES) $(ECO_COPY)/ || exit 1; \
+	    for file in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_COPY) < $$file || exit 1; done; \
+	    (cd $(ECO_COPY) && python3 model/gen_cases.py > gen_cases.log) || exit 1; \
+	    mv $@.new $@; \
+	fi
+
+eco-bench: eco-copy
+	signoff run signoff/katowice_cal_1_4.toml --only lock,design,bench --out build/signoff_bench_1_4
+
+# Targets:
+#   eco-synth     the patched RTL synthesized as the release was (1_synth.v),
+#                 which sign-off's equivalence check compares with the ECO
+#   eco-cells     the RTL difference at the release's registers, mapped to
+#                 cells (eco/clip_gates.v, clip_cells.tcl)
+#   eco-clip      the cells written into release 1.3's final database,
+#                 placed, clocked, reset, stitched and routed (14_clip.odb)
+#   eco-repair    extraction, and repair that may add cells but changes
+#                 none of the release (15_clip_eco.odb)
+#   eco-final     fill, final database, netlists and GDS of version 1.4
+#   eco-build     eco-final and eco-synth, all that the ECO's sign-off reads
+#   eco-handoff   the hand-off views of version 1.4, each read back
+#   eco-handoff-views  eco-handoff, then its abstract and timing models
+#                 copied to views/v1_4/ for committing
+
+ECO_BUILD   ?= build/katowice_cal_1_4
+ECO_STAMPS   = $(ECO_BUILD)/stamps
+ECO_START   ?= build/katowice_cal/final.odb
+ECO_RTL     := $(addprefix $(ECO_COPY)/,$(FLOW_RTL))
+ECO_STAGES   = 1_synth clip_cells 14_clip 15_clip_eco 16_clip_final
+ECO_TARGETS  = $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/clip_cells.tcl $(ECO_BUILD)/14_clip.odb \
+               $(ECO_BUILD)/15_clip_eco.odb $(ECO_BUILD)/final.odb \
+               $(addprefix $(ECO_STAMPS)/,$(ECO_STAGES))
+
+# The hand-off of version 1.4 runs in a make of its own on the ECO's build
+# folder, where the rules below would name the release's targets again.
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
+
+$(ECO_TARGETS): private FLOW_BUILD = $(ECO_BUILD)
+$(ECO_TARGETS): private FLOW_RTL = $(ECO_RTL)
+export ECO_START
+
+.PHONY: eco-synth eco-cells eco-clip eco-repair eco-final eco-build eco-handoff eco-handoff-views
+eco-synth:  $(ECO_BUILD)/1_synth.v
+eco-cells:  $(ECO_BUILD)/clip_cells.tcl
+eco-clip:   $(ECO_BUILD)/14_clip.odb
+eco-repair: $(ECO_BUILD)/15_clip_eco.odb
+eco-final:  $(ECO_BUILD)/final.gds
+eco-build:  eco-final eco-synth
+
+$(ECO_RTL): $(ECO_COPY)/stamp ;
+
+$(ECO_STAMPS)/1_synth: flow/1_synth.tcl flow/config.tcl $(ECO_RTL) FORCE
+	$(flow_stamp)
+$(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/1_synth
+	$(call flow_run,1_synth,yosys -c flow/1_synth.tcl)
+
+$(ECO_STAMPS)/clip_cells: eco/clip_gates.v eco/clip_synth.tcl eco/clip_cells.py flow/config.tcl FORCE
+	$(flow_stamp)
+$(ECO_BUILD)/clip_cells.tcl: $(ECO_STAMPS)/clip_cells
+	$(call flow_run,clip_synth,yosys -c eco/clip_synth.tcl)
+	python3 eco/clip_cells.py $(ECO_BUILD)/clip_gates.json $@
+
+# The ECO reads the release's SRAM views.
+$(ECO_BUILD)/views/stamp: $(FLOW_BUILD)/views/stamp
+	rm -rf $(ECO_BUILD)/views
+	mkdir -p $(ECO_BUILD)
+	cp -r $(FLOW_BUILD)/views $(ECO_BUILD)/views
+
+$(ECO_STAMPS)/14_clip: eco/14_clip.tcl eco/clip_fill.tcl $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(ECO_BUILD)/views/stamp $(ECO_BUILD)/clip_cells.tcl $(ECO_START) FORCE
+	$(flow_stamp)
+$(ECO_BUILD)/14_clip.odb: $(ECO_STAMPS)/14_clip
+	$(call flow_run,14_clip,$(OPENROAD_PNR) eco/14_clip.tcl)
+
+$(ECO_STAMPS)/15_clip_eco: eco/15_clip_eco.tcl eco/clip_fill.tcl $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(ECO_BUILD)/14_clip.odb FORCE
+	$(flow_stamp)
+$(ECO_BUILD)/15_clip_eco.odb: $(ECO_STAMPS)/15_clip_eco
+	$(call flow_run,15_clip_eco,$(OPENROAD_PNR) eco/15_clip_eco.tcl)
+
+$(ECO_STAMPS)/16_clip_final: eco/16_clip_final.tcl $(FLOW_COMMON) $(ECO_BUILD)/15_clip_eco.odb FORCE
+	$(flow_stamp)
+$(ECO_BUILD)/final.odb: $(ECO_STAMPS)/16_clip_final
+	$(call flow_run,16_clip_final,$(OPENROAD_PNR) eco/16_clip_final.tcl)
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
+	@test -s $@ || { echo "flow: no $@, see $(ECO_BUILD)/logs/16_clip_final.log"; exit 1; }
+
+endif
+
+# The ECO's final database and GDS are taken as they are, so that the
+# hand-off's make never rebuilds them.
+eco-handoff: $(ECO_BUILD)/final.gds
+	$(MAKE) -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.gds handoff FLOW_BUILD=$(ECO_BUILD) \
+	    HANDOFF_DB=$(ECO_BUILD)/final.odb HANDOFF_GDS=$(ECO_BUILD)/final.gds HANDOFF_DIR=$(ECO_BUILD)/handoff
+
+eco-handoff-views: eco-handoff
+	@mkdir -p views/v1_4
+	cp $(ECO_BUILD)/handoff/$(HANDOFF_TOP).lef $(patsubst $(FLOW_BUILD)/%,$(ECO_BUILD)/%,$(HANDOFF_MODELS)) views/v1_4/

@@ -57,5 +57,25 @@ step census make cell-census CENSUS_DB=$BUILD/final.odb
 step scan_shift make scan-shift SCAN_DB=$BUILD/final.odb
 step reset_xcheck make reset-xcheck XCHECK_DESIGN=$BUILD/final.odb
 
+# ---------------------------------------------------------------------------
+# Version 1.4, the counter ECO on the release's database
+# ---------------------------------------------------------------------------
+# The own checks write into the ECO's build folder, and the trunk lengths
+# are compared with the release's report written above.
+ECO=build/katowice_cal_1_4
+step eco_build make eco-build
+if [ -s "$ECO/final.gds" ]; then
+  tee -a "$LOGS/eco_build.log" < "$ECO/reports/14_clip.txt" | head -n 12
+  tee -a "$LOGS/eco_build.log" < "$ECO/reports/15_clip_eco.txt"
+  step eco_handoff make eco-handoff
+  step eco_signoff signoff run signoff/katowice_cal_1_4.toml ${SIGNOFF_ARGS:-}
+  step eco_floorplan make check-floorplan FLOW_BUILD=$ECO FLOORPLAN_DB=$ECO/final.odb
+  step eco_clock make clock-report FLOW_BUILD=$ECO CLOCK_DB=$ECO/final.odb
+  step eco_trunk make trunk-report FLOW_BUILD=$ECO TRUNK_DB=$ECO/final.odb
+  step eco_trunk_lengths make trunk-compare
+  step eco_scan_shift make scan-shift SCAN_DB=$ECO/final.odb
+  step eco_reset_xcheck bash scripts/reset_xcheck.sh --rtl-root build/v1_4 $ECO/final.odb
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,231 @@
+# ---------------------------------------------------------------------------
+# 15_clip_eco.tcl  --  extraction and repair after the counter ECO
+# ---------------------------------------------------------------------------
+source [file join [file dirname [info script]] .. flow session.tcl]
+source $flow_dir/clock_trunk.tcl
+source $flow_dir/reset_tree.tcl
+source $flow_dir/trunk_wire.tcl
+source [file join [file dirname [info script]] clip_fill.tcl]
+set_thread_count $stage_threads
+set started [clock seconds]
+
+proc step_log {text} {
+    stage_log [format "%5.1f min  %s" [expr {([clock seconds] - $::started) / 60.0}] $text]
+}
+
+# ---------------------------------------------------------------------------
+# Extraction
+# ---------------------------------------------------------------------------
+# As in the release's ECO: each corner is extracted from the saved database
+# in a session of its own, with the technology LEF's cut resistances set
+# again first.
+proc cut_resistances {} {
+    set channel [open $::tech_lef r]
+    set text [read $channel]
+    close $channel
+    set found {}
+    set layer ""
+    set type ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name; set type ""; continue }
+        if {[regexp {^\s*TYPE\s+(\S+)} $line -> kind]} { set type $kind; continue }
+        if {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} { dict set found $layer $ohms }
+    }
+    if {![dict size $found]} { error "no cut resistance in $::tech_lef" }
+    return $found
+}
+
+proc extract_corners {checkpoint roles} {
+    set files [dict create]
+    foreach role $roles {
+        set spef $::build_dir/$checkpoint.[role_corner $role].spef
+        set script $::build_dir/$checkpoint.[role_corner $role].rcx.tcl
+        set channel [open $script w]
+        puts $channel [list read_db $::build_dir/$checkpoint.odb]
+        puts $channel [list foreach {layer ohms} [cut_resistances] {[[ord::get_db_tech] findLayer $layer] setResistance $ohms}]
+        puts $channel "define_process_corner -ext_model_index 0 $role"
+        puts $channel [list extract_parasitics -ext_model_file [dict get $::extraction_rules $role]]
+        puts $channel [list write_spef $spef]
+        close $channel
+        file delete -force $spef
+        exec openroad -no_init -exit -threads $::stage_threads $script >@ stdout 2>@ stderr
+        if {[catch {exec grep -q -m 1 {^\*D_NET} $spef}]} { error "clip: extraction wrote no net to $spef" }
+        dict set files $role $spef
+    }
+    return $files
+}
+
+# ---------------------------------------------------------------------------
+# Timing
+# ---------------------------------------------------------------------------
+proc load_parasitics {files} {
+    dict for {role file} $files {
+        read_spef -corner $role $file
+        read_spef -corner shift_$role $file
+    }
+}
+
+proc open_timed {checkpoint files} {
+    open_checkpoint $checkpoint
+    define_corner_scenes $::repair_roles
+    reset_tree::define_shift_scenes $::repair_roles
+    set_estimate_rc
+    load_parasitics $files
+    set ::clock_tree_built 1
+    read_corner_constraints func $::repair_roles
+    load_parasitics $files
+    reset_tree::unmute_shift $::repair_roles
+}
+
+# {scene {setup_wns setup_tns hold_wns hold_tns recovery removal}} for both
+# modes, and the slew and capacitance pins over their limits
+proc timing_figures {} {
+    set scenes [concat $::repair_roles [lmap role $::repair_roles { string cat shift_ $role }]]
+    set figures [reset_tree::figures $scenes]
+    dict set figures violations [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    return $figures
+}
+
+proc timing_misses {figures} {
+    set misses 0
+    dict for {scene values} $figures {
+        if {$scene eq "violations"} continue
+        foreach value $values {
+            if {$value ne "" && $value < 0} { incr misses }
+        }
+    }
+    lassign [dict get $figures violations] slews caps
+    return [expr {$misses + $slews + $caps}]
+}
+
+proc figures_text {figures} {
+    set parts {}
+    dict for {scene values} $figures {
+        if {$scene eq "violations"} continue
+        lappend parts [format "%s setup %.3f hold %.3f" $scene [lindex $values 0] [lindex $values 2]]
+    }
+    return "[join $parts {, }], [join [dict get $figures violations] { slew and }] capacitance pins over"
+}
+
+set spef_files [extract_corners 14_clip $repair_roles]
+open_timed 14_clip $spef_files
+set before [timing_figures]
+step_log "extracted 14_clip: [figures_text $before]"
+set after $before
+set repaired 0
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Only the ECO may change: every cell of the release is kept from resizing
+# and removal, so that repair can add cells but never moves or changes one
+# of the release. New cells are legalized with the others locked, and the
+# nets whose pins changed are routed again with the trunk held.
+if {[timing_misses $before]} {
+    set block [ord::get_db_block]
+    set original [dict create]
+    foreach inst [$block getInsts] { dict set original [$inst getName] [[$inst getMaster] getName] }
+    foreach inst [$block getInsts] {
+        if {[string match *clip* [$inst getName]]} continue
+        $inst setDoNotTouch 1
+    }
+    set_dont_use [get_lib_cells [lmap pattern $repair_dont_use { string cat */ $pattern }]]
+
+    trunk_wire::hold
+    set saved_fill [save_fill]
+    set placed [dict create]
+    set connections [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+    }
+    if {![grt::have_routes]} { error "clip: 14_clip holds no route guides" }
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    grt::set_allow_congestion 1
+    grt::set_congestion_iterations 10
+    global_route -start_incremental
+
+    repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+    repair_timing -setup -setup_margin $setup_margin_ns
+    repair_timing -hold -hold_margin $hold_margin_ns
+    step_log "estimated after repair: [figures_text [timing_figures]]"
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $placed [$inst getName]]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters $tie_cell -left 1 -right 1
+    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name]} continue
+        if {[dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} { lappend moved $name }
+    }
+    if {[llength $moved]} { error "clip: repair moved or resized [llength $moved] cells, first [lindex $moved 0]" }
+
+    set touched [dict create]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {![dict exists $connections $name] || [dict get $connections $name] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]]} {
+            dict set touched $name $net
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    set repaired [dict size $touched]
+    global_route -end_incremental -allow_congestion -congestion_iterations 10
+    restore_fill $saved_fill
+    detailed_route -output_drc $report_dir/15_clip_eco.drc.rpt -verbose 1
+    step_log "[dict size $touched] nets routed again, [drt::detailed_route_num_drvs] routing violations"
+    set antennas [check_antennas -report_file $report_dir/15_clip_eco.antenna.rpt]
+    if {$antennas} { error "clip: $antennas antenna nets after the repair's route" }
+    trunk_wire::release
+    check_supplies
+    clock_trunk::fix
+    check_placement -verbose
+    if {![design_is_routed -verbose]} { error "clip: the design has unrouted nets" }
+    save_checkpoint 15_clip_eco
+    set added [llength [lsearch -all -not -inline [lmap inst [$block getInsts] { expr {[dict exists $original [$inst getName]] ? 1 : 0} }] 1]]
+    step_log "repair added $added cells"
+
+    # 16_clip_final times the saved database on this extraction.
+    set after [timing_figures]
+    set spef_files [extract_corners 15_clip_eco $repair_roles]
+} else {
+    # Nothing to mend: the database and its extraction are taken as they
+    # are, dated now so that make sees the stage as done.
+    file copy -force $build_dir/14_clip.odb $build_dir/15_clip_eco.odb
+    file mtime $build_dir/15_clip_eco.odb [clock seconds]
+    foreach role $repair_roles {
+        set corner [role_corner $role]
+        file copy -force [dict get $spef_files $role] $build_dir/15_clip_eco.$corner.spef
+        file mtime $build_dir/15_clip_eco.$corner.spef [clock seconds]
+    }
+    step_log "no miss on 14_clip's extraction: 15_clip_eco is 14_clip"
+}
+
+# ---------------------------------------------------------------------------
+# Report
+# ---------------------------------------------------------------------------
+set channel [open $report_dir/15_clip_eco.txt w]
+puts $channel "Extraction of 14_clip and repair of the new cells only"
+puts $channel [format "  %-34s %12d" "nets routed again by repair" $repaired]
+reset_tree::write_figures $channel "Slack on 14_clip's extraction (ns)" [dict remove $before violations]
+puts $channel [format "  slew pins over %d, capacitance pins over %d" {*}[dict get $before violations]]
+reset_tree::write_figures $channel "Slack after repair, estimated for the new nets (ns)" [dict remove $after violations]
+puts $channel [format "  slew pins over %d, capacitance pins over %d" {*}[dict get $after violations]]
+close $channel
+if {[timing_misses $after]} { stage_log "misses left after repair: [figures_text $after]" }
