@@ -410,3 +410,88 @@ the function.
        of the rule's width, and a net's met4 keeps three columns from its
        own
      - sign-off ``routing``, ``drc``, ``lvs``
+
+4 Review of version 1.4
+=======================
+
+Version 1.4 adds the clipped-sample counter CLIP_COUNT to each channel as
+a functional ECO on release 1.3's routed database (plan section 12). Its
+plan was reviewed in the same way before any design work. The findings
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 26 8 24 16
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 40
+     - A clip flag on the registers' free-running clock is not the
+       patched RTL's flag, which runs on the pipeline's gated clock
+     - After a disable the pipeline gate closes once the flush ends. The
+       RTL flag holds, while a flag on the free clock reloads from the
+       held stage-6 sum, so the next states differ
+     - serious
+     - The flag flop takes a tap of its channel's pipeline gate. Only the
+       counter flops use the free-running gate of the registers
+     - sign-off ``equiv`` on the ECO database, bench ``clip_count``
+       (disable while clipping)
+   * - 41
+     - A channel's new flops spliced into its nearest chain break the
+       chain balance
+     - 742 or 743 flops a chain. 17 more in one chain give a spread of 17
+       against the floorplan check's 7
+     - serious
+     - The 34 flops are spread over the eight clk chains, the shortest
+       chain taking the next flop
+     - floorplan check and scan shift on the ECO database
+   * - 42
+     - Hanging the new flops on one tap breaks the clock-pin slew bar and
+       makes that tap's flops late
+     - 17 clock pins and about 40 fF of wire more on one clkbuf_16 give
+       about 149 ps at the driver at typical against 150 ps, and about
+       0.1 ns later arrival at ss against 0.047 ns of setup slack
+     - serious
+     - Each new flop goes on a tap of its own gate that still has room
+       under the rule of 12 clock pins within 80 um
+     - own clock report at every corner, sign-off ``clocks``
+   * - 43
+     - A counter that only rst_n clears can be cleared only by losing the
+       calibration
+     - 0.87 ms of continuous clipping saturates it, and rst_n also resets
+       every weight, the gain, offset, cubic term and skew
+     - serious
+     - A write of any value clears it in any state. A write and a count
+       in one cycle give zero
+     - bench ``clip_count`` (clears in traffic, at known edges, and
+       saturation), ``apb_errors``
+   * - 44
+     - The APB error case uses offset 0x24 as unmapped
+     - The apb_errors run expects pslverr on 0x124 and 0x224, which
+       succeed after the ECO
+     - minor
+     - The patched case generator probes 0x128 and 0x228, which stay
+       unmapped
+     - bench ``apb_errors`` on the patched copy. The unpatched bench on
+       the patched RTL fails it at a read of 0x124
+   * - 45
+     - The count runs ahead of the output
+     - The flag leaves stage 7 two edges before the sample is driven at
+       out_*, so a read can count a clipped sample not yet seen
+     - minor
+     - The interface specification names the counting edge, two edges
+       before the output edge
+     - bench ``clip_count`` (reads and clears at known edges around
+       clipped bursts)
+   * - 46
+     - A netlist difference cannot give the ECO's cells
+     - Synthesis maps each channel as one module and renames its cells,
+       so a difference touches most of the channel
+     - minor
+     - The RTL difference is written at the release's registers, whose
+       names synthesis keeps, and mapped on its own
+     - sign-off ``equiv`` against the resynthesized patched RTL

@@ -822,3 +822,107 @@ Mutant    Change                                    Why no port shows it
                                                     its own proof of the whole block is
                                                     undecided.
 ========  ========================================  ============================================
+
+12 Version 1.4
+==============
+
+12.1 Change
+-----------
+
+Version 1.4 adds one status register to each channel, CLIP_COUNT at offset
+0x24, which counts the valid corrected samples that stage 7 clipped.
+Release 1.3 lacks it and answers an access to 0x24 with ``apb_pslverr``.
+The register, its counting edge and its clear are specified in the
+interface specification of version 1.4. The port list, the clocks, the
+modes, the 10-cycle latency and every other register are unchanged.
+
+The change is made as a functional ECO on release 1.3's routed database,
+so that the released layout, its clock tree and its trunk stay as they
+are. Release 1.3's RTL and flow scripts are not changed, and ``make``
+still builds it. The RTL, model, case generator, bench and document
+changes are patches in ``eco/``, which ``make eco-copy`` applies to a copy
+in ``build/v1_4``, where the patched model writes the bench's cases.
+
+12.2 Gates
+----------
+
+Synthesis maps each channel as one module and renames its cells, so the
+change is not taken from a netlist difference. The RTL difference is
+written instead at release 1.3's registers, whose names synthesis keeps
+(``eco/clip_gates.v``), and mapped on its own to sky130hd cells with the
+release's cell restrictions. Its connections to the release are listed
+below.
+
+=============================================  ==========================================
+Release register pin                           Use
+=============================================  ==========================================
+``stage6_total[26:21]`` Q of each channel      range test for the stage 7 clip flag
+``stage7_valid`` Q of each channel             counts a flagged sample
+``u_req_sync.sync_second`` and ``req_seen`` Q  the sample side's access strobe
+``held_write`` and ``held_addr[11:0]`` Q       decode of 0x124 and 0x224
+``held_rdata[15:0]`` D                         count ORed into the read data
+``held_error`` D                               error masked at 0x124 and 0x224
+=============================================  ==========================================
+
+In release 1.3 an access to 0x124 or 0x224 loads an error and zero data,
+so ORing the count into the held data and masking the error there gives
+the patched RTL's next state in every case. The flag flop sits beside the
+stage 7 data on its channel's pipeline clock (review finding 40), and the
+16 counter flops of each channel sit on the registers' free-running clock.
+ABC's default area mapping is used, because no path of the difference
+comes near the period, and it gives 212 cells: 2 flag flops, 32 counter
+flops and 178 gates. The release's delay-driven script gave 263.
+
+12.3 Placement, clock, reset and scan
+-------------------------------------
+
+The ECO (``eco/14_clip.tcl``) opens release 1.3's final database. The new
+cells go into free sites, and no cell of the release is moved or
+resized. Fill and decap come out while the new cells are legalized and
+then go back in place, except where a new cell stands. Decap placed anew
+would stand under the release's wires, and the gaps left take plain fill.
+
+Each new flop goes to the free site nearest to the mean of its
+connections at which its clock pin keeps a tap of its own gate within the
+tree's rule of 12 clock pins within 80 um (section 8.1), and at which a
+counter flop's reset pin keeps a leaf of the sample domain's reset tree
+within the leaf rule of 16 loads within 150 um (section 8.3). No trunk
+net, clock gate or tap input changes. The gates settle around the flops
+and are legalized with every other cell locked.
+
+The 34 flops are spread over the eight clk chains (review finding 41).
+The shortest chain takes the next flop, which is the new flop nearest to
+one of its flops, and the new flop goes in just ahead of that flop. A flop
+that follows a synchronizer's first stage keeps its place.
+
+Only the nets whose pins changed are routed again, with the trunk held as
+special wiring as in the release's ECO. Stage ``15_clip_eco`` extracts
+the result and, where a miss remains, repairs with every cell of the
+release held, so that it can only add cells. Stage ``16_clip_final``
+writes the final database, netlists and GDS.
+
+12.4 Targets
+------------
+
+The ECO is held to every locked limit on its own database and has its
+own sign-off configuration, whose ``[frozen]`` table keeps release 1.3's
+pins, pin order, outline and placement. Its own targets are about twice
+the estimates derived below.
+
+=====================  ============================================  ========  ======
+Figure                 Estimate                                      Estimate  Target
+=====================  ============================================  ========  ======
+cells added            212 mapped cells and a few repair buffers     about     500
+                       or diodes                                     250
+cells removed          none, fill and decap aside                    0         0
+cells moved            none                                          0         0
+nets routed again      212 new nets, and the release's nets whose    about     700
+                       pins change: 29 register outputs, 17 data     350
+                       nets, 13 to 17 taps, 16 reset leaves, up to
+                       34 test enable nets and 34 chain links
+=====================  ============================================  ========  ======
+
+Every trunk net keeps its release 1.3 length on each layer and width,
+which ``make trunk-compare`` checks from the two trunk reports. The
+clock report, the scan shift, the reset X check and the floorplan check
+run on the ECO's database as on the release's.

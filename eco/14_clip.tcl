@@ -240,7 +240,7 @@ proc flop_branch {inst} {
 set rows [dict create]
 foreach row [$block getRows] {
     lassign [$row getOrigin] x y
-    dict set rows $y [list $x [expr {$x + [$row getSiteCount] * [[$row getSite] getWidth]}] [$row getOrient]]
+    dict lappend rows $y [list $x [expr {$x + [$row getSiteCount] * [[$row getSite] getWidth]}] [$row getOrient]]
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -263,31 +263,39 @@ foreach inst [$block getInsts] {
 }
 
 # The free site nearest to a point for a cell of the given width, with its
-# lower left corner inside a window, or "" if there is none.
+# lower left corner inside a window, or "" if there is none. The cell keeps
+# cell_pad of free sites on either side. Run 018's first try legalized the
+# new cells into the narrowest gaps of the centre band, and its first
+# detailed route left 5,821 violations around them, most on the new nets.
+set cell_pad [expr {4 * $site_width}]
 proc free_site {width point window} {
     lassign $point px py
     lassign $window wx0 wy0 wx1 wy1
     set best ""
-    dict for {y row} $::rows {
+    dict for {y segments} $::rows {
         if {$y < $wy0 || $y > $wy1} continue
-        lassign $row rx0 rx1 orient
-        set spans [lsort -integer -index 0 [expr {[dict exists $::occupied $y] ? [dict get $::occupied $y] : {}}]]
-        set free_from $rx0
-        foreach span [concat $spans [list [list $rx1 $rx1]]] {
-            lassign $span x0 x1
-            set low [expr {max($free_from, $wx0)}]
-            set high [expr {min($x0, $wx1 + $width) - $width}]
-            if {$low <= $high} {
-                set x [expr {$px - $width / 2}]
-                set x [expr {$x < $low ? $low : ($x > $high ? $high : $x)}]
-                set x [expr {$rx0 + (($x - $rx0 + $::site_width - 1) / $::site_width) * $::site_width}]
-                if {$x > $high} { set x [expr {$x - $::site_width}] }
-                if {$x >= $low} {
-                    set gap [expr {abs($x + $width / 2 - $px) + abs($y + $::row_height / 2 - $py)}]
-                    if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $x $y $orient] }
+        foreach row $segments {
+            lassign $row rx0 rx1 orient
+            if {$rx1 < $wx0 || $rx0 > $wx1 + $width} continue
+            set spans [lsort -integer -index 0 [expr {[dict exists $::occupied $y] ? [dict get $::occupied $y] : {}}]]
+            set free_from $rx0
+            foreach span [concat $spans [list [list $rx1 $rx1]]] {
+                lassign $span x0 x1
+                set x0 [expr {min($x0, $rx1)}]
+                set low [expr {max($free_from + $::cell_pad, $wx0)}]
+                set high [expr {min($x0 - $::cell_pad, $wx1 + $width) - $width}]
+                if {$low <= $high} {
+                    set x [expr {$px - $width / 2}]
+                    set x [expr {$x < $low ? $low : ($x > $high ? $high : $x)}]
+                    set x [expr {$rx0 + (($x - $rx0 + $::site_width - 1) / $::site_width) * $::site_width}]
+                    if {$x > $high} { set x [expr {$x - $::site_width}] }
+                    if {$x >= $low} {
+                        set gap [expr {abs($x + $width / 2 - $px) + abs($y + $::row_height / 2 - $py)}]
+                        if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $x $y $orient] }
+                    }
                 }
+                set free_from [expr {max($free_from, $x1)}]
             }
-            set free_from [expr {max($free_from, $x1)}]
         }
     }
     return $best
@@ -372,13 +380,19 @@ foreach inst $new_flops {
             lappend pairs [list [distance $point $nearest] $tap $leaf $window]
         }
     }
+    # Where no window holds a gap that wide, the pad narrows.
     set best ""
-    foreach pair [lrange [lsort -integer -index 0 $pairs] 0 29] {
-        lassign $pair gap tap leaf window
-        set site [free_site $width $point $window]
-        if {$site eq ""} continue
-        if {$best eq "" || [lindex $site 0] < [lindex $best 0 0]} { set best [list $site $tap $leaf] }
+    foreach pad_sites {4 2 1} {
+        set cell_pad [expr {$pad_sites * $site_width}]
+        foreach pair [lrange [lsort -integer -index 0 $pairs] 0 59] {
+            lassign $pair gap tap leaf window
+            set site [free_site $width $point $window]
+            if {$site eq ""} continue
+            if {$best eq "" || [lindex $site 0] < [lindex $best 0 0]} { set best [list $site $tap $leaf] }
+        }
+        if {$best ne ""} break
     }
+    set cell_pad [expr {4 * $site_width}]
     if {$best eq ""} { error "clip: no free site near [$inst getName] keeps a tap of $branch* and a reset leaf within their rules" }
     lassign $best site tap leaf
     lassign $site gap x y orient
@@ -396,30 +410,29 @@ foreach inst $new_flops {
 }
 settle [lmap inst $new_insts { if {$inst in $new_flops} continue; set inst }]
 
-# Legalization moves the new cells only: every other cell is locked.
-set_placement_padding -masters $tie_cell -left 1 -right 1
-set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
-set locked {}
-foreach inst [$block getInsts] {
-    if {$inst in $new_insts} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-foreach inst $new_flops {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
+# The gates go one by one to the free site nearest to their place, within
+# 200 um, so that no cell of the release moves.
+set reach [clock_trunk::dbu 200.0]
 foreach inst $new_insts {
     if {$inst in $new_flops} continue
-    lassign [dict get $position $inst] x y
-    set box [[$inst getMaster] getWidth]
-    $inst setLocation [expr {int($x - $box / 2)}] [expr {int($y)}]
+    set point [dict get $position $inst]
+    lassign $point x y
+    set width [[$inst getMaster] getWidth]
+    set site ""
+    foreach pad_sites {4 2 1} {
+        set cell_pad [expr {$pad_sites * $site_width}]
+        set site [free_site $width $point [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]]
+        if {$site ne ""} break
+    }
+    set cell_pad [expr {4 * $site_width}]
+    if {$site eq ""} { error "clip: no free site within 200 um of ([lmap value $point { ord::dbu_to_microns [expr {int($value)}] }]) for [$inst getName]" }
+    lassign $site gap x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    occupy $x $y [expr {$x + $width}] [expr {$y + $row_height}]
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
 
 set moved {}
 foreach inst [$block getInsts] {
