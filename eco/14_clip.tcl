@@ -268,12 +268,29 @@ foreach inst [$block getInsts] {
 # new cells into the narrowest gaps of the centre band, and its first
 # detailed route left 5,821 violations around them, most on the new nets.
 set cell_pad [expr {4 * $site_width}]
+
+# Rows beside the macros are left alone. The macro gaps carry the write
+# data and read addresses of the macros, and new cells that settled there
+# in run 018 held the detailed route at several hundred violations.
+set macro_bands {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_bands [list [expr {[$box yMin] - $halo - $row_height}] [expr {[$box yMax] + $halo}]]
+}
+proc beside_macro {y} {
+    foreach band $::macro_bands {
+        if {$y >= [lindex $band 0] && $y <= [lindex $band 1]} { return 1 }
+    }
+    return 0
+}
+
 proc free_site {width point window} {
     lassign $point px py
     lassign $window wx0 wy0 wx1 wy1
     set best ""
     dict for {y segments} $::rows {
-        if {$y < $wy0 || $y > $wy1} continue
+        if {$y < $wy0 || $y > $wy1 || [beside_macro $y]} continue
         foreach row $segments {
             lassign $row rx0 rx1 orient
             if {$rx1 < $wx0 || $rx0 > $wx1 + $width} continue
@@ -411,8 +428,8 @@ foreach inst $new_flops {
 settle [lmap inst $new_insts { if {$inst in $new_flops} continue; set inst }]
 
 # The gates go one by one to the free site nearest to their place, within
-# 200 um, so that no cell of the release moves.
-set reach [clock_trunk::dbu 200.0]
+# 400 um, so that no cell of the release moves.
+set reach [clock_trunk::dbu 400.0]
 foreach inst $new_insts {
     if {$inst in $new_flops} continue
     set point [dict get $position $inst]
@@ -425,7 +442,7 @@ foreach inst $new_insts {
         if {$site ne ""} break
     }
     set cell_pad [expr {4 * $site_width}]
-    if {$site eq ""} { error "clip: no free site within 200 um of ([lmap value $point { ord::dbu_to_microns [expr {int($value)}] }]) for [$inst getName]" }
+    if {$site eq ""} { error "clip: no free site within 400 um of ([lmap value $point { ord::dbu_to_microns [expr {int($value)}] }]) for [$inst getName]" }
     lassign $site gap x y orient
     $inst setOrient $orient
     $inst setLocation $x $y

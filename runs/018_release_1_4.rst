@@ -1,0 +1,95 @@
+.. ---------------------------------------------------------------------------
+.. 018_release_1_4.rst  --  version 1.4, the counter ECO on release 1.3
+.. ---------------------------------------------------------------------------
+
+==========================================================
+Run 018: version 1.4, clipped-sample counter by ECO
+==========================================================
+
+Version 1.4 adds CLIP_COUNT to each channel as a functional ECO on release
+1.3's final database (``doc/plan.rst`` section 12). Run 018 is the ECO's
+first build on run 016's database, in the release build folder, with the
+Makefile's thread counts. This record gives the tries of its placement
+and route, and where the run stopped.
+
+1 Function
+==========
+
+``make eco-copy`` applies the patches of ``eco/`` to a copy in
+``build/v1_4``, and ``make eco-bench`` runs its bench through sign-off.
+All 12 runs pass (16 of 16 items, 24 s). The patched RTL with the
+unpatched bench fails exactly as review finding 44 expects:
+
+    BENCH FAIL apb_errors: read of 124: pslverr 0, expected 1
+
+On the patched copy sign-off's coverage gives 99.73% of lines and 98.17%
+of branches, and 29 of 30 mutants over all modules and 19 of 20 in
+control logic are caught, with release 1.3's two survivors (mutants 14 and
+92, plan section 11.2). One drawn mutant lies in the new logic (the
+CLIP_COUNT address compare inverted) and is caught. With ``--seed 2`` the
+draw has no mutant in the new logic and fails the bar at 25 of 30, on
+five survivors in release 1.3 logic, which are listed as a weakness of
+the bench and were not answered here.
+
+The patched RTL synthesizes to 56,559 cells against the release's 56,653,
+and keeps the new registers' names (``u_chan_i.u_correct.stage7_clip``,
+``u_chan_i.u_regs.clip_count[0]`` and so on). The difference at the
+release's registers (``eco/clip_gates.v``) maps to 212 cells: 34 flops
+and 178 gates.
+
+2 Placement and route
+=====================
+
+Stage ``14_clip`` wrote the 212 cells into release 1.3's final database.
+Every try kept the rules below, checked again on the legalized pins.
+
+==================================  =============================================
+Item                                Result (third and fourth tries)
+==================================  =============================================
+cells of the release moved          none
+clock pins of the new flops         34 on 13 taps, each tap at most 12 pins
+                                    within 80 um
+reset pins of the counters          32 on 12 reset leaves, each at most 16 loads
+                                    within 150 um
+clk chains                          742/743/742/743/742/742/743/742 flops before,
+                                    747/747/747/747/747/746/746/746 after
+nets routed                         319
+incremental global route overflow   0
+==================================  =============================================
+
+The tries differ in how the new cells were legalized and how the fill
+came back. The detailed route's violations after each iteration are
+given below.
+
+======  =================================================  ==================================
+Try     Legalization and fill                              Violations by iteration
+======  =================================================  ==================================
+1       detailed placement of the new cells, fill and      5,804, 3,108, 3,140, ... 1,248
+        decap placed anew                                  after 8; stopped
+2       as 1, fill and decap back in place                 5,821, 3,138, 3,137, 2,388, ...
+                                                           1,509 after 10; stopped
+3       free sites with four sites clear on either side,   8,132, 4,107, 3,593, 2,449, ...
+        fill and decap back in place                       731 after 14, 1,032, 688
+4       as 3, rows beside the macros left out              see section 3
+======  =================================================  ==================================
+
+In try 1 the fill placement put decap cells where the release holds plain
+fill, under the release's wires, so from try 2 every fill and decap cell
+comes back where it stood. The detailed route of try 2 was stopped after
+its first iteration in a copy to read its markers (5,821). 4,416 are
+shorts, and 3,523 lie between x 1,000 and 1,200 um and y 800 and
+1,200 um, around the new counters and the bridge's held registers. The
+nets with most markers are new ones (``clip_eco_n117`` with 141, the
+output of ``u_chan_i.u_regs.clip_count[0]`` with 135) and the address net
+``reg_addr[3]`` (113). Detailed placement had put the new gates into the narrowest
+gaps there, so try 3 places them itself with four free sites on either
+side. Its route fell to about 700 violations after 14 iterations and then
+went up and down. Its gates had settled partly into the 70 um gap between
+the I row's capture and accumulator macros (x 1,013 to 1,083 um), which
+carries their write data and read addresses, and try 4 leaves every row
+beside a macro out.
+
+3 Where the run stopped
+=======================
+
+(to be completed)
