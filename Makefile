@@ -378,7 +378,7 @@ $(ECO_BUILD)/views/stamp: $(FLOW_BUILD)/views/stamp
 	mkdir -p $(ECO_BUILD)
 	cp -r $(FLOW_BUILD)/views $(ECO_BUILD)/views
 
-$(ECO_STAMPS)/14_clip: eco/14_clip.tcl eco/clip_fill.tcl $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(ECO_BUILD)/views/stamp $(ECO_BUILD)/clip_cells.tcl $(ECO_START) FORCE
+$(ECO_STAMPS)/14_clip: eco/14_clip.tcl eco/clip_fill.tcl flow/antenna_pins.tcl $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(ECO_BUILD)/views/stamp $(ECO_BUILD)/clip_cells.tcl $(ECO_START) FORCE
 	$(flow_stamp)
 $(ECO_BUILD)/14_clip.odb: $(ECO_STAMPS)/14_clip
 	$(call flow_run,14_clip,$(OPENROAD_PNR) eco/14_clip.tcl)

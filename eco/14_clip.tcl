@@ -663,17 +663,23 @@ detailed_route -output_drc $report_dir/14_clip.drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 step_log "detailed route: $violations violations"
 
+# Pins over the antenna ratio get a diode of their own beside their cell,
+# as in the release's route (plan section 8.1), and their nets are routed
+# again.
+source $flow_dir/antenna_pins.tcl
 set antenna_rounds 0
 while 1 {
-    set antennas [check_antennas -report_file $report_dir/14_clip.antenna.rpt]
+    set antennas [check_antennas -report_violating_nets -report_file $report_dir/14_clip.antenna.rpt]
     if {$antennas == 0 || $antenna_rounds == 3} break
-    set saved_fill [save_fill]
-    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
-    restore_fill $saved_fill
+    set pins [antenna_pins $report_dir/14_clip.antenna.rpt]
+    if {![llength $pins]} { error "clip: $antennas nets fail the antenna rule, and the report names no pin" }
+    set cleared [clear_fill_near $pins 10.0]
+    set diodes [add_pin_diodes $pins $diode_cell]
+    restore_fill $cleared
     detailed_route -output_drc $report_dir/14_clip.drc.rpt -verbose 1
     set violations [drt::detailed_route_num_drvs]
     incr antenna_rounds
-    step_log "antenna round $antenna_rounds: $antennas nets before, $violations routing violations after"
+    step_log "antenna round $antenna_rounds: $antennas nets before, $diodes diodes, $violations routing violations after"
 }
 
 trunk_wire::release

@@ -49,3 +49,36 @@ proc restore_fill {saved} {
     global_connect
     return [list $restored $dropped]
 }
+
+# After a detailed route every removed cell costs the router's bookkeeping
+# a long update (run 018: removing all fill took over 40 min), so an
+# antenna round clears only the fill beside the pins that get a diode.
+proc clear_fill_near {pins reach_um} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu $reach_um]
+    set boxes {}
+    foreach entry $pins {
+        lassign $entry net_name pin_name
+        regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+        set inst "NULL"
+        foreach candidate [list $inst_name [string map {[ \\[ ] \\]} $inst_name] [string map {\\ {}} $inst_name]] {
+            if {$inst eq "NULL"} { set inst [$block findInst $candidate] }
+        }
+        if {$inst eq "NULL"} { error "clip: no cell $inst_name for an antenna pin" }
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set saved {}
+    foreach inst [$block getInsts] {
+        if {![is_fill $inst]} continue
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+            lappend saved [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+            odb::dbInst_destroy $inst
+            break
+        }
+    }
+    return $saved
+}
