@@ -31,6 +31,10 @@ draw has no mutant in the new logic and fails the bar at 25 of 30, on
 five survivors in release 1.3 logic, which are listed as a weakness of
 the bench and were not answered here.
 
+CI (``.ci/run``) on a clean clone of 2ef1b65, with an empty HOME and the
+lane thread counts lowered to 4 and 3 beside the ECO's route, passed 12
+of 12 steps, the patched bench among them, in 1,357 s of lanes.
+
 The patched RTL synthesizes to 56,559 cells against the release's 56,653,
 and keeps the new registers' names (``u_chan_i.u_correct.stage7_clip``,
 ``u_chan_i.u_regs.clip_count[0]`` and so on). The difference at the
@@ -70,7 +74,9 @@ Try     Legalization and fill                              Violations by iterati
                                                            1,509 after 10; stopped
 3       free sites with four sites clear on either side,   8,132, 4,107, 3,593, 2,449, ...
         fill and decap back in place                       731 after 14, 1,032, 688
-4       as 3, rows beside the macros left out              see section 3
+4       as 3, rows beside the macros left out              5,661, 1,599, 1,402, 610, 136,
+                                                           102, 94, ... 6, 4, 0 after 12
+5       as 4, antenna rounds changed (section 3)           see section 3
 ======  =================================================  ==================================
 
 In try 1 the fill placement put decap cells where the release holds plain
@@ -89,7 +95,44 @@ the I row's capture and accumulator macros (x 1,013 to 1,083 um), which
 carries their write data and read addresses, and try 4 leaves every row
 beside a macro out.
 
-3 Where the run stopped
+3 Antennas
+==========
+
+Try 4's check after the route found 68 nets over the antenna ratio (79
+pins):
+
+    [INFO ANT-0002] Found 68 net violations.
+    [INFO ANT-0001] Found 79 pin violations.
+
+Its antenna round removed all fill before the repair, as the release's
+ECO does. After a detailed route each removed cell goes through the
+router's bookkeeping (``drt::DesignCallBack::inDbITermPostDisconnect``
+under ``dpl::Opendp::removeFillers``, read from the running process), and
+the round had not finished after 40 minutes, so it was stopped and the
+routed database was lost. From try 5 an antenna round clears only the
+fill within 10 um of each violated pin's cell, gives each pin a diode of
+its own beside its cell, as the release's route does for pins that its
+repair leaves (plan section 8.1), puts the fill back and routes again.
+
+4 Where the run stopped
 =======================
 
-(to be completed)
+Try 5 (commit 3bf833b) placed and routed as try 4, with the same figures
+to its route's 0 violations after 24.5 min, and found the same 68
+antenna nets. Its first antenna round gave the 79 pins their diodes and
+routed again, starting from 5,835 violations (1,801 and 1,362 after the
+next two iterations). That route was still running when this record was
+written, so no ECO database has been saved yet.
+
+Not run in run 018, for that reason: stages ``15_clip_eco`` and
+``16_clip_final``, the hand-off views of version 1.4, sign-off of
+``signoff/katowice_cal_1_4.toml`` (so ``equiv``, ``rtl``, ``frozen``,
+the goals, timing, DRC and LVS of the ECO are unproved), the own trunk,
+trunk length, clock, floorplan, scan shift and reset X checks on the ECO
+database, ``--release``, and the build from a clean checkout. The
+estimated timing of the new paths was not measured either.
+
+Release 1.3 (run 016) stays the released design. The next steps are to
+let the antenna round's route finish, to find why a round of 79 diodes
+reroutes so widely (the incremental global route inside the diode step
+is the first suspect), and then to run the stages and checks above.

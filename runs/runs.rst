@@ -232,3 +232,15 @@ report of the run. A dash marks a figure that the run did not record.
      - 503,390
      - 48.26%
      - 017_clean_rebuild.rst
+   * - 018
+     - 3bf833b (version 1.4 ECO on run 016's database)
+     - ECO detailed route (0 violations in try 4, 68 antenna nets), antenna round running; not signed off
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - \-
+     - \-
+     - 018_release_1_4.rst

@@ -96,6 +96,35 @@ own check passing, every stage database, report and view equal to run
 Open: the design exceeds the planned size (65,748 final cells against
 37,000, `doc/plan.rst` section 10), which stays in the pending list.
 
+## Version 1.4
+
+Version 1.4 adds CLIP_COUNT (offset 0x24 of each channel), a count of the
+valid corrected samples that stage 7 clipped, as a functional ECO on
+release 1.3's final database (`doc/plan.rst` section 12, review findings
+40 to 46). Release 1.3 lacks the register and stays the released design.
+Its RTL and flow scripts are unchanged, and the targets above still build
+it.
+
+The RTL, model, case generator, bench and document changes are patches in
+`eco/`. `make eco-copy` applies them to a copy in `build/v1_4`, and `make
+eco-bench` (in CI) runs the patched bench: 12 of 12 runs pass. `make
+eco-build` maps the RTL difference at the release's registers (212 cells),
+writes it into release 1.3's final database without moving a cell of the
+release (stage 14_clip), extracts and repairs new cells only
+(15_clip_eco), and writes the final database and GDS (16_clip_final) in
+`build/katowice_cal_1_4`. `make eco-handoff` writes its hand-off views.
+The ECO's sign-off configuration is `signoff/katowice_cal_1_4.toml`, and
+`make signoff` builds and checks the ECO after the release.
+
+Version 1.4 is **not signed off**, and release 1.3 stays the released
+design. In run 018 (`runs/018_release_1_4.rst`) the ECO placed its 212
+cells without moving a cell of the release, kept the tap and reset leaf
+rules, balanced the chains at 746 to 747 flops and routed its 323 nets
+with 0 violations, but left 68 nets over the antenna ratio. Its antenna
+round was still routing when the run was recorded. The extraction, the
+repair, the final database, the hand-off views and sign-off of version
+1.4 have not been run.
+
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off; only
@@ -122,6 +151,9 @@ sky130 SRAM macros under `$PDK_ROOT`.
 | `make cases` | regenerate the bench's cases from the model |
 | `make model-long` | the model's convergence runs (minutes) |
 | `make paths` | worst setup slack by path class |
+| `make eco-copy`, `eco-bench` | the sources patched for version 1.4 in `build/v1_4`, and their bench through signoff |
+| `make eco-build`, `eco-handoff` | the version 1.4 ECO on release 1.3's final database, and its hand-off views |
+| `make trunk-compare` | every trunk net of the ECO against its release 1.3 length on each layer |
 | `make proof-bridge`, `proof-farrow` | the proofs that the two surviving mutants change no port, each with a planted fault that must fail |
 
 Checkpoints and reports go to `build/katowice_cal/`. A stage reruns only
@@ -139,5 +171,6 @@ when the content of its inputs changes.
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, review table and integration datasheet |
+| `eco/` | the version 1.4 patches, the RTL difference at the release's registers and the ECO's stage scripts |
 | `views/` | the committed abstract and timing models for the top level, written by `make handoff-views` |
 | `runs/` | the table of runs and a record of each |
