@@ -31,9 +31,10 @@ draw has no mutant in the new logic and fails the bar at 25 of 30, on
 five survivors in release 1.3 logic, which are listed as a weakness of
 the bench and were not answered here.
 
-CI (``.ci/run``) on a clean clone of 2ef1b65, with an empty HOME and the
-lane thread counts lowered to 4 and 3 beside the ECO's route, passed 12
-of 12 steps, the patched bench among them, in 1,357 s of lanes.
+CI (``.ci/run``) on clean clones of 2ef1b65 and 27053ad, with an empty
+HOME and the lane thread counts lowered to 4 and 3 beside the ECO's
+route, passed 12 of 12 steps, the patched bench among them, in 1,357 s
+and 1,334 s of lanes.
 
 The patched RTL synthesizes to 56,559 cells against the release's 56,653,
 and keeps the new registers' names (``u_chan_i.u_correct.stage7_clip``,
@@ -120,9 +121,14 @@ repair leaves (plan section 8.1), puts the fill back and routes again.
 Try 5 (commit 3bf833b) placed and routed as try 4, with the same figures
 to its route's 0 violations after 24.5 min, and found the same 68
 antenna nets. Its first antenna round gave the 79 pins their diodes and
-routed again, starting from 5,835 violations (1,801 and 1,362 after the
-next two iterations). That route was still running when this record was
-written, so no ECO database has been saved yet.
+routed again, from 5,835 violations to 0 after 48.6 min in all:
+
+    flow:  48.6 min  antenna round 1: 68 nets before, 79 diodes, 0 routing violations after
+    [INFO ANT-0002] Found 16 net violations.
+
+The second round was routing when this record was written, so no ECO
+database has been saved yet. Each round's route starts from thousands of
+violations although it adds only diodes beside their pins.
 
 Not run in run 018, for that reason: stages ``15_clip_eco`` and
 ``16_clip_final``, the hand-off views of version 1.4, sign-off of
