@@ -674,7 +674,17 @@ while 1 {
     set pins [antenna_pins $report_dir/14_clip.antenna.rpt]
     if {![llength $pins]} { error "clip: $antennas nets fail the antenna rule, and the report names no pin" }
     set cleared [clear_fill_near $pins 10.0]
+    set before_diodes [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match antenna_pin_* [$inst getName]]} { dict set before_diodes [$inst getName] 1 }
+    }
     set diodes [add_pin_diodes $pins $diode_cell]
+    set new_diodes {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match antenna_pin_* $name] && ![dict exists $before_diodes $name]} { lappend new_diodes $inst }
+    }
+    clear_fill_under $new_diodes
     restore_fill $cleared
     detailed_route -output_drc $report_dir/14_clip.drc.rpt -verbose 1
     set violations [drt::detailed_route_num_drvs]

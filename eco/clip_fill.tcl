@@ -82,3 +82,23 @@ proc clear_fill_near {pins reach_um} {
     }
     return $saved
 }
+
+# Detailed placement of the diodes does not count fill as taken, so fill
+# under a new diode goes before the rest comes back (run 018, try 5: an
+# overlap left after the third antenna round).
+proc clear_fill_under {cells} {
+    set block [ord::get_db_block]
+    set boxes [lmap inst $cells { $inst getBBox }]
+    set cleared 0
+    foreach inst [$block getInsts] {
+        if {![is_fill $inst]} continue
+        set box [$inst getBBox]
+        foreach other $boxes {
+            if {[$box xMax] <= [$other xMin] || [$box xMin] >= [$other xMax] || [$box yMax] <= [$other yMin] || [$box yMin] >= [$other yMax]} continue
+            odb::dbInst_destroy $inst
+            incr cleared
+            break
+        }
+    }
+    return $cleared
+}

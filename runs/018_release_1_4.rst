@@ -126,9 +126,25 @@ routed again, from 5,835 violations to 0 after 48.6 min in all:
     flow:  48.6 min  antenna round 1: 68 nets before, 79 diodes, 0 routing violations after
     [INFO ANT-0002] Found 16 net violations.
 
-The second round was routing when this record was written, so no ECO
-database has been saved yet. Each round's route starts from thousands of
-violations although it adds only diodes beside their pins.
+Two more rounds followed, each routed to 0 violations:
+
+    flow:  59.9 min  antenna round 2: 16 nets before, 21 diodes, 0 routing violations after
+    [INFO ANT-0002] Found 3 net violations.
+    flow:  72.4 min  antenna round 3: 3 nets before, 4 diodes, 0 routing violations after
+    [INFO ANT-0002] Found 2 net violations.
+    [WARNING DPL-0005] Overlap check failed (794696).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The placement check before the save failed on an overlap, so try 5 saved
+no database either. Detailed placement of the diodes does not count fill
+as taken, and a diode placed outside the cleared area stood on fill that
+had stayed. Each round's route also starts from thousands of violations
+although it adds only diodes beside their pins, which is not explained.
+Try 6 (the commit after d2b72ac) removes the fill under each new diode
+before the rest comes back; it was started at 23:32 and had not finished
+when this record was written. Two nets remain over the antenna ratio
+after three rounds in try 5, so a fourth round or another diode step may
+be needed.
 
 Not run in run 018, for that reason: stages ``15_clip_eco`` and
 ``16_clip_final``, the hand-off views of version 1.4, sign-off of

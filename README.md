@@ -120,9 +120,10 @@ Version 1.4 is **not signed off**, and release 1.3 stays the released
 design. In run 018 (`runs/018_release_1_4.rst`) the ECO placed its 212
 cells without moving a cell of the release, kept the tap and reset leaf
 rules, balanced the chains at 746 to 747 flops and routed its 323 nets
-with 0 violations, but left 68 nets over the antenna ratio. Its first
-antenna round left 16, and the second was still routing when the run was
-recorded. The extraction, the
+with 0 violations, but left 68 nets over the antenna ratio. Three
+antenna rounds left 2, and the database was not saved, because a diode
+stood on fill that had stayed in place. A try with that fixed was still
+running when the run was recorded. The extraction, the
 repair, the final database, the hand-off views and sign-off of version
 1.4 have not been run.
 
