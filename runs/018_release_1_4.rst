@@ -140,7 +140,7 @@ no database either. Detailed placement of the diodes does not count fill
 as taken, and a diode placed outside the cleared area stood on fill that
 had stayed. Each round's route also starts from thousands of violations
 although it adds only diodes beside their pins, which is not explained.
-Try 6 (the commit after d2b72ac) removes the fill under each new diode
+Try 6 (869e08e) removes the fill under each new diode
 before the rest comes back; it was started at 23:32 and had not finished
 when this record was written. Two nets remain over the antenna ratio
 after three rounds in try 5, so a fourth round or another diode step may
