@@ -141,10 +141,17 @@ as taken, and a diode placed outside the cleared area stood on fill that
 had stayed. Each round's route also starts from thousands of violations
 although it adds only diodes beside their pins, which is not explained.
 Try 6 (869e08e) removes the fill under each new diode
-before the rest comes back; it was started at 23:32 and had not finished
-when this record was written. Two nets remain over the antenna ratio
-after three rounds in try 5, so a fourth round or another diode step may
-be needed.
+before the rest comes back. It repeated try 5 to the same figures (route
+0 violations after 21.1 min, antenna rounds 68, 16, 3 and 2 nets) and
+failed the same check with the same line:
+
+    [WARNING DPL-0005] Overlap check failed (794696).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+So the overlap is not a diode on fill. The check prints no cell, and the
+database was not saved, so the overlapping cells are not known. The next
+try saves the database before the check and lists the overlaps, and
+handles the two nets left over the antenna ratio after three rounds.
 
 Not run in run 018, for that reason: stages ``15_clip_eco`` and
 ``16_clip_final``, the hand-off views of version 1.4, sign-off of

@@ -234,7 +234,7 @@ report of the run. A dash marks a figure that the run did not record.
      - 017_clean_rebuild.rst
    * - 018
      - 3bf833b (version 1.4 ECO on run 016's database)
-     - ECO detailed route (0 violations, 68 antenna nets, 2 after three rounds), no database saved (diode on fill); not signed off
+     - ECO detailed route (0 violations, 68 antenna nets, 2 after three rounds), no database saved (placement check, DPL-0033); not signed off
      - \-
      - \-
      - \-

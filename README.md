@@ -121,9 +121,8 @@ design. In run 018 (`runs/018_release_1_4.rst`) the ECO placed its 212
 cells without moving a cell of the release, kept the tap and reset leaf
 rules, balanced the chains at 746 to 747 flops and routed its 323 nets
 with 0 violations, but left 68 nets over the antenna ratio. Three
-antenna rounds left 2, and the database was not saved, because a diode
-stood on fill that had stayed in place. A try with that fixed was still
-running when the run was recorded. The extraction, the
+antenna rounds left 2, and the final placement check failed on an
+overlap that it does not name (DPL-0033), so no ECO database was saved. The extraction, the
 repair, the final database, the hand-off views and sign-off of version
 1.4 have not been run.
 
