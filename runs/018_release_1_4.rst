@@ -136,9 +136,8 @@ Two more rounds followed, each routed to 0 violations:
     [ERROR DPL-0033] detailed placement checks failed.
 
 The placement check before the save failed on an overlap, so try 5 saved
-no database either. Detailed placement of the diodes does not count fill
-as taken, and a diode placed outside the cleared area stood on fill that
-had stayed. Each round's route also starts from thousands of violations
+no database either. A diode placed on fill that had stayed was taken as
+the cause, which try 6 shows to be wrong. Each round's route also starts from thousands of violations
 although it adds only diodes beside their pins, which is not explained.
 Try 6 (869e08e) removes the fill under each new diode
 before the rest comes back. It repeated try 5 to the same figures (route
