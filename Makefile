@@ -388,7 +388,7 @@ $(ECO_STAMPS)/15_clip_eco: eco/15_clip_eco.tcl eco/clip_fill.tcl $(FLOW_TRUNK) $
 $(ECO_BUILD)/15_clip_eco.odb: $(ECO_STAMPS)/15_clip_eco
 	$(call flow_run,15_clip_eco,$(OPENROAD_PNR) eco/15_clip_eco.tcl)
 
-$(ECO_STAMPS)/16_clip_final: eco/16_clip_final.tcl $(FLOW_COMMON) $(ECO_BUILD)/15_clip_eco.odb FORCE
+$(ECO_STAMPS)/16_clip_final: eco/16_clip_final.tcl eco/region_picture.py $(FLOW_COMMON) $(ECO_BUILD)/15_clip_eco.odb $(ECO_START) FORCE
 	$(flow_stamp)
 $(ECO_BUILD)/final.odb: $(ECO_STAMPS)/16_clip_final
 	$(call flow_run,16_clip_final,$(OPENROAD_PNR) eco/16_clip_final.tcl)

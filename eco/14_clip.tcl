@@ -657,11 +657,14 @@ if {[file exists $congestion_file]} {
 }
 step_log "incremental global route done, $overflow overflowing gcells"
 
-lassign [restore_fill $saved_fill] fill_restored fill_dropped
-step_log "$fill_restored fill and decap cells back in place, $fill_dropped under new cells"
+lassign [restore_fill $saved_fill] fill_restored fill_dropped fill_gap_cells
+step_log "$fill_restored fill and decap cells back in place, $fill_dropped under new cells, $fill_gap_cells fill cells in the gaps"
+check_placement -verbose
 detailed_route -output_drc $report_dir/14_clip.drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 step_log "detailed route: $violations violations"
+# Kept for a restart of the antenna rounds; not a stage of its own.
+write_db $build_dir/14_clip.routed.odb
 
 # Pins over the antenna ratio get a diode of their own beside their cell,
 # as in the release's route (plan section 8.1), and their nets are routed
@@ -670,7 +673,7 @@ source $flow_dir/antenna_pins.tcl
 set antenna_rounds 0
 while 1 {
     set antennas [check_antennas -report_violating_nets -report_file $report_dir/14_clip.antenna.rpt]
-    if {$antennas == 0 || $antenna_rounds == 3} break
+    if {$antennas == 0 || $antenna_rounds == $antenna_iterations} break
     set pins [antenna_pins $report_dir/14_clip.antenna.rpt]
     if {![llength $pins]} { error "clip: $antennas nets fail the antenna rule, and the report names no pin" }
     set cleared [clear_fill_near $pins 10.0]
@@ -695,7 +698,10 @@ while 1 {
 trunk_wire::release
 check_supplies
 clock_trunk::fix
-check_placement -verbose
+if {[catch {check_placement -verbose} message]} {
+    write_db $build_dir/14_clip.failed.odb
+    error "clip: $message (database kept as 14_clip.failed.odb)"
+}
 if {![design_is_routed -verbose]} { error "clip: the design has unrouted nets" }
 save_checkpoint 14_clip
 

@@ -59,26 +59,70 @@ close $report
 # ---------------------------------------------------------------------------
 # Pictures
 # ---------------------------------------------------------------------------
-# The whole block, and the region of the new cells with the new cells
-# selected.
+# The whole block, and the region of the new cells. OpenROAD selects no
+# cell for its picture without its GUI, so the region is drawn by
+# eco/region_picture.py from a list of the cells in it, coloured by kind.
 save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $report_dir/16_clip_final.png
 set block [ord::get_db_block]
-set new_cells [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] *clip*]
+# The release's cells are listed from its database in a session of their
+# own; every other cell but fill is new.
+set release_list $build_dir/16_clip_final.release_cells
+set script $build_dir/16_clip_final.release_cells.tcl
+set channel [open $script w]
+puts $channel [list read_db $::env(ECO_START)]
+puts $channel "set out \[open [list $release_list] w\]"
+puts $channel {foreach inst [[ord::get_db_block] getInsts] { puts $out [$inst getName] }}
+puts $channel {close $out}
+close $channel
+file delete -force $release_list
+exec openroad -no_init -exit -threads 1 $script >@ stdout 2>@ stderr
+set channel [open $release_list r]
+set release_cells [dict create]
+foreach name [split [string trim [read $channel]] \n] { dict set release_cells $name 1 }
+close $channel
+if {[dict size $release_cells] < 1000} { error "final: $release_list lists [dict size $release_cells] cells" }
+set new_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $release_cells [$inst getName]] || [is_fill $inst]} continue
+    dict set new_cells [$inst getName] 1
+}
+if {![dict size $new_cells]} { error "final: no cell is new against the release" }
 set xs {}
 set ys {}
-foreach name $new_cells {
-    set box [[$block findInst $name] getBBox]
+dict for {name _} $new_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "final: new cell $name is not in the database" }
+    set box [$inst getBBox]
     lappend xs [$box xMin] [$box xMax]
     lappend ys [$box yMin] [$box yMax]
 }
 set margin [ord::microns_to_dbu 20.0]
-set area [lmap value [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-                           [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]] { ord::dbu_to_microns $value }]
-select -type Inst -name *clip* -highlight 0
-save_image -area $area -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} $report_dir/16_clip_region.png
-stage_log "region of the [llength $new_cells] new cells: $area um"
+set area [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+               [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+lassign $area ax0 ay0 ax1 ay1
+set channel [open $report_dir/16_clip_region.cells.txt w]
+puts $channel "# cells of the region of the counter ECO: kind, box in um"
+puts $channel "area [join [lmap value $area { ord::dbu_to_microns $value }]]"
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < $ax0 || [$box xMin] > $ax1 || [$box yMax] < $ay0 || [$box yMin] > $ay1} continue
+    set master [$inst getMaster]
+    if {[dict exists $new_cells [$inst getName]]} {
+        set kind [expr {[$master getName] eq $diode_cell ? "diode" : "new"}]
+    } elseif {[$master isBlock]} {
+        set kind macro
+    } elseif {[is_fill $inst]} {
+        set kind fill
+    } else {
+        set kind release
+    }
+    puts $channel "$kind [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]"
+}
+close $channel
+exec python3 [file join [file dirname [info script]] region_picture.py] \
+    $report_dir/16_clip_region.cells.txt $report_dir/16_clip_region.png >@ stdout 2>@ stderr
+stage_log "region of the [dict size $new_cells] new cells: [lmap value $area { ord::dbu_to_microns $value }] um"
 
 # ---------------------------------------------------------------------------
 # GDS
