@@ -278,7 +278,17 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend macro_bands [list [expr {[$box yMin] - $halo - $row_height}] [expr {[$box yMax] + $halo}]]
 }
+# The gates that drive the held registers' data and error inputs, or take
+# their old data, are the exception: those registers stand in the gap
+# between the I row's capture and accumulator macros and above it, and
+# the slowest release path into them (from held_addr on pclk) leaves about
+# 0.9 ns for the new gates at ss. In run 018's seventh try, with every
+# gate kept out of those rows, these gates went up to 263 um away, their
+# nets took 0.5 pF from minimum-size drivers, and the extracted slack of
+# the held data was -53.7 ns at ss.
+set allow_macro_rows 0
 proc beside_macro {y} {
+    if {$::allow_macro_rows} { return 0 }
     foreach band $::macro_bands {
         if {$y >= [lindex $band 0] && $y <= [lindex $band 1]} { return 1 }
     }
@@ -359,9 +369,32 @@ proc pin_window {points rule master pin} {
 set far [clock_trunk::dbu 1200.0]
 set flop_tap [dict create]
 set flop_leaf [dict create]
+# A counter's flops aim at the centre of their channel's register block,
+# where the RTL holds them, rather than at the mean of the gates that they
+# feed. In run 018's seventh try they aimed there, and the taps with room
+# split each counter between the bridge's upper end and the register
+# block, 500 um apart: the counter's own nets reached 1,210 um and its
+# slack -71.5 ns at ss.
+set regs_centre [dict create]
+foreach channel {i q} {
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {![string match u_chan_${channel}.u_regs.* $name] || [string match *clip_count* $name]} continue
+        lassign [centre $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} { error "clip: no register block cell of channel $channel" }
+    dict set regs_centre $channel [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
 foreach inst $new_flops {
     set branch [flop_branch $inst]
     set point [dict get $position $inst]
+    if {[regexp {^u_chan_([iq])\.u_regs\.clip_count} [string map {\\ ""} [$inst getName]] -> channel]} {
+        set point [dict get $regs_centre $channel]
+    }
     set master [$inst getMaster]
     set width [$master getWidth]
     set tap_windows {}
@@ -425,13 +458,30 @@ foreach inst $new_flops {
         dict set flop_leaf $inst $leaf
     }
 }
-settle [lmap inst $new_insts { if {$inst in $new_flops} continue; set inst }]
+
+# The gates at the held registers (see beside_macro) aim at their register
+# alone, and the other gates settle around them and the placed flops.
+set held_keys [lsearch -all -inline -regexp [concat [dict keys $outputs] [dict keys $inputs]] {^(out:|in:rdata_old|in:error_old)}]
+set held_gates {}
+foreach entry $clip_cells inst $new_insts {
+    if {$inst in $new_flops} continue
+    foreach {pin key} [lindex $entry 2] {
+        if {$key ni $held_keys} continue
+        set fixed [lindex [dict get $neighbours $inst] 0]
+        dict set position $inst [list [expr {[tcl::mathop::+ {*}[lmap p $fixed { lindex $p 0 }]] / [llength $fixed]}] \
+                                      [expr {[tcl::mathop::+ {*}[lmap p $fixed { lindex $p 1 }]] / [llength $fixed]}]]
+        lappend held_gates $inst
+        break
+    }
+}
+settle [lmap inst $new_insts { if {$inst in $new_flops || $inst in $held_gates} continue; set inst }]
 
 # The gates go one by one to the free site nearest to their place, within
 # 400 um, so that no cell of the release moves.
 set reach [clock_trunk::dbu 400.0]
 foreach inst $new_insts {
     if {$inst in $new_flops} continue
+    set allow_macro_rows [expr {$inst in $held_gates}]
     set point [dict get $position $inst]
     lassign $point x y
     set width [[$inst getMaster] getWidth]
@@ -449,6 +499,7 @@ foreach inst $new_insts {
     $inst setPlacementStatus PLACED
     occupy $x $y [expr {$x + $width}] [expr {$y + $row_height}]
 }
+set allow_macro_rows 0
 check_placement -verbose
 
 set moved {}
@@ -470,6 +521,23 @@ foreach entry [lrange [lsort -decreasing -integer -index 0 $shifts] 0 4] {
     stage_log "  shift [ord::dbu_to_microns $shift] um: $name from $target to $final"
 }
 step_log "new cells legalized, none of the release moved, largest shift [ord::dbu_to_microns $displacement] um"
+
+# Half-perimeter of each net of the difference, its clock, reset and scan
+# pins aside, by the legalized pins
+set spans {}
+dict for {key net} $nets {
+    set points {}
+    foreach iterm [$net getITerms] { lappend points [iterm_point $iterm] }
+    if {[llength $points] < 2} continue
+    lassign [clock_trunk::extent $points] lx ly ux uy
+    lappend spans [list [expr {$ux - $lx + $uy - $ly}] [$net getName]]
+}
+set spans [lsort -decreasing -integer -index 0 $spans]
+set net_total [tcl::mathop::+ {*}[lmap span $spans { lindex $span 0 }]]
+foreach span [lrange $spans 0 4] {
+    stage_log "  net [lindex $span 1]: half-perimeter [ord::dbu_to_microns [lindex $span 0]] um"
+}
+step_log "[llength $spans] nets of the difference, [ord::dbu_to_microns $net_total] um of half-perimeter in all"
 
 # ---------------------------------------------------------------------------
 # Clocks

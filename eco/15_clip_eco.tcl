@@ -6,6 +6,7 @@ source $flow_dir/clock_trunk.tcl
 source $flow_dir/reset_tree.tcl
 source $flow_dir/trunk_wire.tcl
 source [file join [file dirname [info script]] clip_fill.tcl]
+source [file join [file dirname [info script]] clip_antenna.tcl]
 set_thread_count $stage_threads
 set started [clock seconds]
 
@@ -190,8 +191,8 @@ if {[timing_misses $before]} {
     restore_fill $saved_fill
     detailed_route -output_drc $report_dir/15_clip_eco.drc.rpt -verbose 1
     step_log "[dict size $touched] nets routed again, [drt::detailed_route_num_drvs] routing violations"
-    set antennas [check_antennas -report_file $report_dir/15_clip_eco.antenna.rpt]
-    if {$antennas} { error "clip: $antennas antenna nets after the repair's route" }
+    lassign [clip_antenna_rounds 15_clip_eco] antennas antenna_rounds antenna_diodes
+    if {$antennas} { error "clip: $antennas antenna nets after the repair's route and $antenna_rounds antenna rounds" }
     trunk_wire::release
     check_supplies
     clock_trunk::fix
