@@ -56,6 +56,14 @@ proc extract_corners {checkpoint roles} {
     return $files
 }
 
+proc iterm_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { return [list $x $y] }
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set isolation_buffer sky130_fd_sc_hd__buf_4
+
 # ---------------------------------------------------------------------------
 # Timing
 # ---------------------------------------------------------------------------
@@ -114,6 +122,7 @@ set before [timing_figures]
 step_log "extracted 14_clip: [figures_text $before]"
 set after $before
 set repaired 0
+set isolated {}
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -126,10 +135,6 @@ if {[timing_misses $before]} {
     set block [ord::get_db_block]
     set original [dict create]
     foreach inst [$block getInsts] { dict set original [$inst getName] [[$inst getMaster] getName] }
-    foreach inst [$block getInsts] {
-        if {[string match *clip* [$inst getName]]} continue
-        $inst setDoNotTouch 1
-    }
     set_dont_use [get_lib_cells [lmap pattern $repair_dont_use { string cat */ $pattern }]]
 
     trunk_wire::hold
@@ -149,14 +154,104 @@ if {[timing_misses $before]} {
     grt::set_congestion_iterations 10
     global_route -start_incremental
 
-    repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+    # A release net whose new loads lie over 100 um from its driver gets a
+    # new buffer beside the driver for those loads, so that the driver
+    # sees one short load more and the long wire hangs on a new cell that
+    # repair may size. Without it, run 018's repair left 108 slew and 8
+    # capacitance pins over their limits, against none in the release, on
+    # release nets that repair may not change.
+    set far_load [ord::microns_to_dbu 100.0]
+    set isolated {}
+    set candidates [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match *clip* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B SCE}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [string match *clip* [[$driver getInst] getName]]} continue
+            dict lappend candidates [$net getName] $iterm
+        }
+    }
+    dict for {name loads} $candidates {
+        set net [$block findNet $name]
+        lassign [iterm_point [$net getFirstOutput]] dx dy
+        set reach 0
+        foreach iterm $loads {
+            lassign [iterm_point $iterm] lx ly
+            set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
+        }
+        if {$reach < $far_load} continue
+        set index [llength $isolated]
+        set pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+        insert_buffer -buffer_cell $isolation_buffer -load_pins $pins \
+            -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
+            -buffer_name clip_eco_split_$index -net_name clip_eco_split_net_$index
+        lappend isolated [list $name [llength $loads] [ord::dbu_to_microns $reach]]
+    }
+    step_log "[llength $isolated] release nets with new loads over 100 um away split by a new buffer"
+
+    # Fill is out by now: a kept cell cannot be removed. Repair sees only
+    # the nets that new cells drive: every other net is kept, and so is
+    # every cell of the release but the loads of those nets, since the
+    # resizer cannot buffer a net in front of a kept load (RSZ-3006 on a
+    # counter's output in run 018). A net that a release cell drives stays
+    # kept even where new cells load it: given those, the resizer stopped
+    # on the scan net from u_chan_q.u_update.step[12] to a new flop
+    # (RSZ-3006 again), so such nets are timed and checked but not
+    # repaired. The check after legalization fails if a release cell
+    # changed.
+    set free_nets [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match *clip* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {CLK RESET_B SCE} || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match *clip* [[$driver getInst] getName]]} continue
+            dict set free_nets [$net getName] $net
+        }
+    }
+    set free_cells [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match *clip* [$inst getName]]} { dict set free_cells [$inst getName] 1 }
+    }
+    dict for {name net} $free_nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match *clip* [[$driver getInst] getName]]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { dict set free_cells [[$iterm getInst] getName] 1 }
+        }
+    }
+    set kept_nets 0
+    foreach net [$block getNets] {
+        if {[dict exists $free_nets [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+        $net setDoNotTouch 1
+        incr kept_nets
+    }
+    set kept 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $free_cells [$inst getName]]} continue
+        $inst setDoNotTouch 1
+        incr kept
+    }
+    step_log "repair sees [dict size $free_nets] nets and [dict size $free_cells] cells; $kept_nets nets and $kept cells kept"
+
+    # No margin here: with the flow's 10%, the resizer took up release nets
+    # that meet the limits, behind a free load of a new cell, and stopped
+    # on their kept loads (RSZ-3006 on u_chan_q.u_update.step[12], run 018).
+    repair_design -slew_margin 0 -cap_margin 0
     repair_timing -setup -setup_margin $setup_margin_ns
     repair_timing -hold -hold_margin $hold_margin_ns
     step_log "estimated after repair: [figures_text [timing_figures]]"
 
+    # The release's cells are locked; the new ones, some of them resized
+    # by repair, are legalized with the repair's buffers.
     set locked {}
     foreach inst [$block getInsts] {
-        if {![dict exists $placed [$inst getName]]} continue
+        if {![dict exists $placed [$inst getName]] || [string match *clip* [$inst getName]]} continue
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -169,10 +264,10 @@ if {[timing_misses $before]} {
     set moved {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $placed $name]} continue
+        if {![dict exists $placed $name] || [string match *clip* $name]} continue
         if {[dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} { lappend moved $name }
     }
-    if {[llength $moved]} { error "clip: repair moved or resized [llength $moved] cells, first [lindex $moved 0]" }
+    if {[llength $moved]} { error "clip: repair moved or resized [llength $moved] cells of the release, first [lindex $moved 0]" }
 
     set touched [dict create]
     foreach net [$block getNets] {
@@ -191,6 +286,9 @@ if {[timing_misses $before]} {
     restore_fill $saved_fill
     detailed_route -output_drc $report_dir/15_clip_eco.drc.rpt -verbose 1
     step_log "[dict size $touched] nets routed again, [drt::detailed_route_num_drvs] routing violations"
+    # Repair is over, and the antenna diodes connect to kept nets too.
+    foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+    foreach net [$block getNets] { $net setDoNotTouch 0 }
     lassign [clip_antenna_rounds 15_clip_eco] antennas antenna_rounds antenna_diodes
     if {$antennas} { error "clip: $antennas antenna nets after the repair's route and $antenna_rounds antenna rounds" }
     trunk_wire::release
@@ -224,6 +322,8 @@ if {[timing_misses $before]} {
 set channel [open $report_dir/15_clip_eco.txt w]
 puts $channel "Extraction of 14_clip and repair of the new cells only"
 puts $channel [format "  %-34s %12d" "nets routed again by repair" $repaired]
+puts $channel [format "  %-34s %12d" "release nets split by a buffer" [llength $isolated]]
+foreach entry $isolated { puts $channel [format "    %-48s %3d new loads, %8.1f um" {*}$entry] }
 reset_tree::write_figures $channel "Slack on 14_clip's extraction (ns)" [dict remove $before violations]
 puts $channel [format "  slew pins over %d, capacitance pins over %d" {*}[dict get $before violations]]
 reset_tree::write_figures $channel "Slack after repair, estimated for the new nets (ns)" [dict remove $after violations]
