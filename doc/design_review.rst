@@ -495,3 +495,67 @@ are listed below.
      - The RTL difference is written at the release's registers, whose
        names synthesis keeps, and mapped on its own
      - sign-off ``equiv`` against the resynthesized patched RTL
+
+Findings of the ECO's build
+---------------------------
+
+These were found while building the ECO in run 018 (``runs/018_release_1_4.rst``),
+from the tools' messages, the extracted timing and the placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 26 8 24 16
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 47
+     - Filler placement after fill is put back by script fills over it
+     - The detailed placer keeps the cells that it read first in the
+       session: 791,866 fill cells went over the restored fill and decap,
+       and the placement check failed on 794,696 overlaps (tries 4 to 6)
+     - serious
+     - The gaps left by dropped fill are filled by the script, from the
+       cells that stand in each row
+     - placement check before the route and before the save, sign-off
+       ``placement``
+   * - 48
+     - Gates kept out of the rows beside the macros cannot stand by the
+       bridge's held registers, which stand in the macro gap
+     - Gates up to 263 um from their register, 0.5 pF nets on
+       minimum-size drivers, -53.7 ns on the held data at ss (try 7)
+     - serious
+     - The 34 gates at the held registers aim at their register and may
+       use those rows; the counters aim at their register block
+     - extracted slack in ``15_clip_eco``, sign-off ``slack``
+   * - 49
+     - A release net with a new load far from its driver, or a diode put
+       beside that load, breaks the slew and capacitance limits, and the
+       ECO may not resize the release's driver
+     - ``reg_addr[3]`` had 133 fF against the release's 19 fF after its
+       decode load, 556 um away, went behind a buffer, since the three
+       diodes put beside that load stayed on it; 49 slew and 5
+       capacitance pins over at ss after one repair round (try 8)
+     - serious
+     - Such loads and diodes go behind a new ``buf_4`` beside the
+       driver, and the repair runs a second round on its own extraction
+     - sign-off ``electrical``
+   * - 50
+     - Chains filled shortest first can take a new flop far from every
+       flop of the chain
+     - Scan nets to new flops up to 820 um long (try 8)
+     - minor
+     - Not changed: the far scan loads go behind a new buffer (finding
+       49). A flop placed with its chain in view would be shorter
+     - sign-off ``electrical``, scan shift on the ECO database
+   * - 51
+     - The detailed router's ECO rips up release nets beside the new
+       ones, and each antenna round routes again
+     - 1,394 nets routed again after ``14_clip`` against the target of
+       700 (plan section 12.4)
+     - serious
+     - Not fixed in run 018; the miss stands in the pending list
+     - sign-off ``goals``

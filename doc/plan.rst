@@ -880,15 +880,27 @@ The ECO (``eco/14_clip.tcl``) opens release 1.3's final database. The new
 cells go into free sites, and no cell of the release is moved or
 resized. Fill and decap come out while the new cells are legalized and
 then go back in place, except where a new cell stands. Decap placed anew
-would stand under the release's wires, and the gaps left take plain fill.
+would stand under the release's wires. The part of a dropped fill or
+decap cell that no new cell covers takes plain fill, placed by the
+script: the detailed placer keeps the cells that it read first in a
+session, and its filler placement put fill over the restored fill (run
+018, tries 4 to 6).
 
-Each new flop goes to the free site nearest to the mean of its
-connections at which its clock pin keeps a tap of its own gate within the
-tree's rule of 12 clock pins within 80 um (section 8.1), and at which a
-counter flop's reset pin keeps a leaf of the sample domain's reset tree
-within the leaf rule of 16 loads within 150 um (section 8.3). No trunk
-net, clock gate or tap input changes. The gates settle around the flops
-and are legalized with every other cell locked.
+Each new flop goes to the free site nearest to its aim at which its
+clock pin keeps a tap of its own gate within the tree's rule of 12 clock
+pins within 80 um (section 8.1), and at which a counter flop's reset pin
+keeps a leaf of the sample domain's reset tree within the leaf rule of
+16 loads within 150 um (section 8.3). A clip flag aims at the mean of its
+connections, a counter flop at the centre of its channel's register
+block, where the RTL holds it. No trunk net, clock gate or tap input
+changes. The 34 gates that drive or read the data and error inputs of
+the bridge's held registers aim at their register and may stand in the
+rows beside the macros, since those registers stand in the gap between
+the I row's capture and accumulator macros and the slowest release path
+into them leaves little time. The other gates settle around the flops
+and those gates, keep out of the rows beside the macros (whose gaps carry
+the macros' data and addresses), and keep up to four free sites on
+either side. Every gate is legalized with every other cell locked.
 
 The 34 flops are spread over the eight clk chains (review finding 41).
 The shortest chain takes the next flop, which is the new flop nearest to
@@ -896,10 +908,22 @@ one of its flops, and the new flop goes in just ahead of that flop. A flop
 that follows a synchronizer's first stage keeps its place.
 
 Only the nets whose pins changed are routed again, with the trunk held as
-special wiring as in the release's ECO. Stage ``15_clip_eco`` extracts
-the result and, where a miss remains, repairs with every cell of the
-release held, so that it can only add cells. Stage ``16_clip_final``
-writes the final database, netlists and GDS.
+special wiring as in the release's ECO. Pins left over the antenna ratio
+get a diode of their own beside their cell, and their nets are routed
+again, for up to five rounds.
+
+Stage ``15_clip_eco`` runs twice: round 1 on the extraction of
+``14_clip``, round 2 on its own result's extraction, since round 1 sizes
+its buffers for nets whose parasitics are estimated. Each round first
+gives a release net whose new loads (cells and diodes) lie over 100 um
+from its driver a new ``buf_4`` beside the driver for those loads. The
+resizer then sees only the nets that new cells drive: every other net is
+kept, and so is every cell of the release but the loads of those nets,
+since it cannot buffer in front of a kept load. It repairs slew and
+capacitance without margin, then setup and hold. Release cells are
+locked through legalization, and the stage fails if one of them moved or
+changed its master. Stage ``16_clip_final`` writes the final database,
+netlists and GDS.
 
 12.4 Targets
 ------------

@@ -116,10 +116,41 @@ proc figures_text {figures} {
     return "[join $parts {, }], [join [dict get $figures violations] { slew and }] capacitance pins over"
 }
 
-set spef_files [extract_corners 14_clip $repair_roles]
-open_timed 14_clip $spef_files
+# ---------------------------------------------------------------------------
+# Rounds and new cells
+# ---------------------------------------------------------------------------
+# The stage runs twice. Round 1 repairs 14_clip on its extraction, where
+# the new nets' parasitics are estimated from placement; round 2 repairs
+# round 1's result on its own extraction. In run 018 a single round left
+# 49 slew and 5 capacitance pins over their limits at ss, on repair
+# buffers sized for estimated nets (a buffer on a scan net took 190 fF).
+set round [expr {[info exists ::env(CLIP_ROUND)] ? $::env(CLIP_ROUND) : 1}]
+set source [expr {$round == 1 ? "14_clip" : "15_clip_eco"}]
+
+# A cell is new if release 1.3's database lacks it. The release's cells are
+# listed in a session of their own; the ECO's diodes and repair buffers
+# have names of the flow's kinds, so their names do not tell.
+set release_list $build_dir/15_clip_eco.release_cells
+set script $build_dir/15_clip_eco.release_cells.tcl
+set channel [open $script w]
+puts $channel [list read_db $::env(ECO_START)]
+puts $channel "set out \[open [list $release_list] w\]"
+puts $channel {foreach inst [[ord::get_db_block] getInsts] { puts $out [$inst getName] }}
+puts $channel {close $out}
+close $channel
+file delete -force $release_list
+exec openroad -no_init -exit -threads 1 $script >@ stdout 2>@ stderr
+set channel [open $release_list r]
+set release_cells [dict create]
+foreach name [split [string trim [read $channel]] \n] { dict set release_cells $name 1 }
+close $channel
+if {[dict size $release_cells] < 1000} { error "clip: $release_list lists [dict size $release_cells] cells" }
+proc is_new {inst} { return [expr {![dict exists $::release_cells [$inst getName]]}] }
+
+set spef_files [extract_corners $source $repair_roles]
+open_timed $source $spef_files
 set before [timing_figures]
-step_log "extracted 14_clip: [figures_text $before]"
+step_log "round $round, extracted $source: [figures_text $before]"
 set after $before
 set repaired 0
 set isolated {}
@@ -148,7 +179,7 @@ if {[timing_misses $before]} {
         if {[$net getSigType] in {POWER GROUND}} continue
         dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
     }
-    if {![grt::have_routes]} { error "clip: 14_clip holds no route guides" }
+    if {![grt::have_routes]} { error "clip: $source holds no route guides" }
     set_routing_layers -signal $signal_layers -clock $clock_layers
     grt::set_allow_congestion 1
     grt::set_congestion_iterations 10
@@ -164,13 +195,13 @@ if {[timing_misses $before]} {
     set isolated {}
     set candidates [dict create]
     foreach inst [$block getInsts] {
-        if {![string match *clip* [$inst getName]]} continue
+        if {![is_new $inst]} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B SCE}} continue
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
             set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [string match *clip* [[$driver getInst] getName]]} continue
+            if {$driver eq "NULL" || [is_new [$driver getInst]]} continue
             dict lappend candidates [$net getName] $iterm
         }
     }
@@ -204,23 +235,23 @@ if {[timing_misses $before]} {
     # changed.
     set free_nets [dict create]
     foreach inst [$block getInsts] {
-        if {![string match *clip* [$inst getName]]} continue
+        if {![is_new $inst]} continue
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getName] in {CLK RESET_B SCE} || [$iterm getNet] eq "NULL"} continue
             set net [$iterm getNet]
             if {[$net getSigType] in {POWER GROUND CLOCK}} continue
             set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![string match *clip* [[$driver getInst] getName]]} continue
+            if {$driver eq "NULL" || ![is_new [$driver getInst]]} continue
             dict set free_nets [$net getName] $net
         }
     }
     set free_cells [dict create]
     foreach inst [$block getInsts] {
-        if {[string match *clip* [$inst getName]]} { dict set free_cells [$inst getName] 1 }
+        if {[is_new $inst]} { dict set free_cells [$inst getName] 1 }
     }
     dict for {name net} $free_nets {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match *clip* [[$driver getInst] getName]]} continue
+        if {$driver eq "NULL" || ![is_new [$driver getInst]]} continue
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} { dict set free_cells [[$iterm getInst] getName] 1 }
         }
@@ -251,7 +282,7 @@ if {[timing_misses $before]} {
     # by repair, are legalized with the repair's buffers.
     set locked {}
     foreach inst [$block getInsts] {
-        if {![dict exists $placed [$inst getName]] || [string match *clip* [$inst getName]]} continue
+        if {![dict exists $placed [$inst getName]] || [is_new $inst]} continue
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -264,7 +295,7 @@ if {[timing_misses $before]} {
     set moved {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $placed $name] || [string match *clip* $name]} continue
+        if {![dict exists $placed $name] || ![dict exists $release_cells $name]} continue
         if {[dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} { lappend moved $name }
     }
     if {[llength $moved]} { error "clip: repair moved or resized [llength $moved] cells of the release, first [lindex $moved 0]" }
@@ -306,25 +337,27 @@ if {[timing_misses $before]} {
 } else {
     # Nothing to mend: the database and its extraction are taken as they
     # are, dated now so that make sees the stage as done.
-    file copy -force $build_dir/14_clip.odb $build_dir/15_clip_eco.odb
-    file mtime $build_dir/15_clip_eco.odb [clock seconds]
-    foreach role $repair_roles {
-        set corner [role_corner $role]
-        file copy -force [dict get $spef_files $role] $build_dir/15_clip_eco.$corner.spef
-        file mtime $build_dir/15_clip_eco.$corner.spef [clock seconds]
+    if {$source ne "15_clip_eco"} {
+        file copy -force $build_dir/$source.odb $build_dir/15_clip_eco.odb
+        foreach role $repair_roles {
+            set corner [role_corner $role]
+            file copy -force [dict get $spef_files $role] $build_dir/15_clip_eco.$corner.spef
+        }
     }
-    step_log "no miss on 14_clip's extraction: 15_clip_eco is 14_clip"
+    file mtime $build_dir/15_clip_eco.odb [clock seconds]
+    foreach role $repair_roles { file mtime $build_dir/15_clip_eco.[role_corner $role].spef [clock seconds] }
+    step_log "round $round: no miss on $source's extraction, 15_clip_eco is $source"
 }
 
 # ---------------------------------------------------------------------------
 # Report
 # ---------------------------------------------------------------------------
-set channel [open $report_dir/15_clip_eco.txt w]
-puts $channel "Extraction of 14_clip and repair of the new cells only"
+set channel [open $report_dir/15_clip_eco.txt [expr {$round == 1 ? "w" : "a"}]]
+puts $channel "[expr {$round == 1 ? "" : "\n"}]Round $round: extraction of $source and repair of the new cells only"
 puts $channel [format "  %-34s %12d" "nets routed again by repair" $repaired]
 puts $channel [format "  %-34s %12d" "release nets split by a buffer" [llength $isolated]]
 foreach entry $isolated { puts $channel [format "    %-48s %3d new loads, %8.1f um" {*}$entry] }
-reset_tree::write_figures $channel "Slack on 14_clip's extraction (ns)" [dict remove $before violations]
+reset_tree::write_figures $channel "Slack on $source's extraction (ns)" [dict remove $before violations]
 puts $channel [format "  slew pins over %d, capacitance pins over %d" {*}[dict get $before violations]]
 reset_tree::write_figures $channel "Slack after repair, estimated for the new nets (ns)" [dict remove $after violations]
 puts $channel [format "  slew pins over %d, capacitance pins over %d" {*}[dict get $after violations]]
