@@ -9,8 +9,9 @@ Run 018: version 1.4, clipped-sample counter by ECO
 Version 1.4 adds CLIP_COUNT to each channel as a functional ECO on release
 1.3's final database (``doc/plan.rst`` section 12). Run 018 is the ECO's
 first build on run 016's database, in the release build folder, with the
-Makefile's thread counts. This record gives the tries of its placement
-and route, and where the run stopped.
+Makefile's thread counts (4 for placement, 8 for routing). This record
+gives the tries of its placement, route and repair, the sign-off of its
+database, and what is open.
 
 1 Function
 ==========
@@ -77,7 +78,10 @@ Try     Legalization and fill                              Violations by iterati
         fill and decap back in place                       731 after 14, 1,032, 688
 4       as 3, rows beside the macros left out              5,661, 1,599, 1,402, 610, 136,
                                                            102, 94, ... 6, 4, 0 after 12
-5       as 4, antenna rounds changed (section 3)           see section 3
+5, 6    as 4, antenna rounds changed (section 3)           see sections 3 and 4
+7       as 6, gaps of dropped fill filled by script        see section 4
+8       as 7, gates at the held registers aim at them,     see section 5
+        counters at their register block
 ======  =================================================  ==================================
 
 In try 1 the fill placement put decap cells where the release holds plain
@@ -115,52 +119,159 @@ fill within 10 um of each violated pin's cell, gives each pin a diode of
 its own beside its cell, as the release's route does for pins that its
 repair leaves (plan section 8.1), puts the fill back and routes again.
 
-4 Where the run stopped
-=======================
+4 The placement check (tries 5 to 7)
+====================================
 
 Try 5 (commit 3bf833b) placed and routed as try 4, with the same figures
-to its route's 0 violations after 24.5 min, and found the same 68
-antenna nets. Its first antenna round gave the 79 pins their diodes and
-routed again, from 5,835 violations to 0 after 48.6 min in all:
+to its route's 0 violations, and found the same 68 antenna nets. Three
+antenna rounds, each routed to 0 violations, left 2 nets over the ratio,
+and the placement check before the save failed:
 
-    flow:  48.6 min  antenna round 1: 68 nets before, 79 diodes, 0 routing violations after
-    [INFO ANT-0002] Found 16 net violations.
-
-Two more rounds followed, each routed to 0 violations:
-
-    flow:  59.9 min  antenna round 2: 16 nets before, 21 diodes, 0 routing violations after
-    [INFO ANT-0002] Found 3 net violations.
     flow:  72.4 min  antenna round 3: 3 nets before, 4 diodes, 0 routing violations after
-    [INFO ANT-0002] Found 2 net violations.
     [WARNING DPL-0005] Overlap check failed (794696).
     [ERROR DPL-0033] detailed placement checks failed.
 
-The placement check before the save failed on an overlap, so try 5 saved
-no database either. A diode placed on fill that had stayed was taken as
-the cause, which try 6 shows to be wrong. Each round's route also starts from thousands of violations
-although it adds only diodes beside their pins, which is not explained.
-Try 6 (869e08e) removes the fill under each new diode
-before the rest comes back. It repeated try 5 to the same figures (route
-0 violations after 21.1 min, antenna rounds 68, 16, 3 and 2 nets) and
-failed the same check with the same line:
+Try 6 (869e08e) removed the fill under each new diode and failed the same
+check with the same line. The log's overlap list, read after try 6,
+names fill over fill and decap throughout the block, for example:
 
-    [WARNING DPL-0005] Overlap check failed (794696).
-    [ERROR DPL-0033] detailed placement checks failed.
+    FILLER_9_937_1 (sky130_fd_sc_hd__fill_2) overlaps FILLER_9_937 (sky130_fd_sc_hd__decap_12)
 
-So the overlap is not a diode on fill. The check prints no cell, and the
-database was not saved, so the overlapping cells are not known. The next
-try saves the database before the check and lists the overlaps, and
-handles the two nets left over the antenna ratio after three rounds.
+The fill came back by script, and ``filler_placement`` then filled every
+gap it saw (``[INFO DPL-0001] Placed 791866 filler instances``): the
+detailed placer keeps the cells that it read at its first use in the
+session, and did not see the restored ones (review finding 47). Try 7
+(ebf0a3e) fills only the parts of dropped fill cells that no new cell
+covers, by script: 189,392 cells back in place, 294 under new cells, 885
+fill cells in the gaps, and the placement check before the route passes.
+Its route reached 0 violations in 13 minutes (16 in try 6).
 
-Not run in run 018, for that reason: stages ``15_clip_eco`` and
-``16_clip_final``, the hand-off views of version 1.4, sign-off of
-``signoff/katowice_cal_1_4.toml`` (so ``equiv``, ``rtl``, ``frozen``,
-the goals, timing, DRC and LVS of the ECO are unproved), the own trunk,
-trunk length, clock, floorplan, scan shift and reset X checks on the ECO
-database, ``--release``, and the build from a clean checkout. The
-estimated timing of the new paths was not measured either.
+5 Placement for timing (tries 7 and 8)
+======================================
 
-Release 1.3 (run 016) stays the released design. The next steps are to
-let the antenna round's route finish, to find why a round of 79 diodes
-reroutes so widely (the incremental global route inside the diode step
-is the first suspect), and then to run the stages and checks above.
+Try 7's routed database (before its antenna rounds) was extracted in a
+diagnostic session with the stage's own extraction and timing
+procedures: setup slack -71.5 ns at ss, 592 slew and 108 capacitance
+pins over. Nets of the difference reached 1,210 um of half-perimeter on
+minimum-size drivers. The gates at the bridge's held registers, which
+stand in the gap between the I row's capture and accumulator macros and
+above it, had been kept out of the rows beside the macros and went up to
+263 um away; the counter flops followed the gates that they feed, and the
+taps with room split each counter between the bridge's upper end and its
+register block, 500 um apart (review finding 48). Try 7 was stopped in
+its second antenna round.
+
+Try 8 (1379685) lets the 34 gates that drive or read the held registers'
+data and error inputs aim at their register and use the rows beside the
+macros, and aims the counter flops at the centre of their channel's
+register block. Its ``14_clip`` (report ``14_clip.txt``):
+
+==================================  =============================================
+Item                                Result (try 8)
+==================================  =============================================
+cells added                         212 (34 scan flops)
+cells of the release moved          0
+fill and decap under new cells      296 (909 gap fill cells)
+largest legalization shift          210.2 um
+half-perimeter of the new nets      38,385 um over 258 nets (longest 995 um)
+clock pins of the new flops         34 on 19 taps, each tap at most 12 pins
+                                    within 80 um
+reset pins of the counters          32 on 16 reset leaves
+clk chains                          747/747/747/747/747/746/746/746 flops after
+nets routed                         341, 0 overflowing gcells
+detailed route                      0 violations after 20.4 min
+antenna rounds                      36, 4, 1 nets before rounds 1 to 3; 0 after
+==================================  =============================================
+
+Its extraction before repair gives -7.371 ns of setup slack at ss, 0.197
+ns of hold at ss and 0.078 ns at ff, with 517 slew and 75 capacitance
+pins over their limits.
+
+A diagnostic variant of try 8 ran the global router's antenna repair
+before the detailed route, to save the antenna rounds. It inserted 134
+diodes and 3 jumpers, and the detailed route stopped on pins without an
+access point:
+
+    [ERROR DRT-1231] Pin reset_tree_59/X does not have access point
+
+It was not taken further.
+
+6 Repair (try 8)
+================
+
+Stage ``15_clip_eco`` repairs the new cells only. Its first versions
+stopped on the resizer:
+
+- every release cell kept: ``[ERROR RSZ-3006] Failed to insert buffer
+  before loads for net clip_eco_n129`` (a counter's output, whose scan
+  load is a release flop);
+- loads of new cells left free: the resizer resized 112 cells of the
+  release, caught by the stage's check (``repair moved or resized 112
+  cells, first u_bridge.held_addr[2]``);
+- every net but those of new cells kept, with the flow's 10% margin and
+  without: RSZ-3006 on ``u_chan_q.u_update.step[12]``, a release net
+  whose new load is a new flop's scan input.
+
+From cbc03e8 the resizer sees only nets that new cells drive, release
+nets whose new loads lie over 100 um from the driver get a new ``buf_4``
+beside the driver for those loads (23 nets, scan nets to new flops up to
+820 um among them), and release cells are locked through legalization.
+Its figures (``15_clip_eco.txt``, estimated after repair, then the final
+database's extraction in ``16_clip_final``):
+
+=========================  ===================  ===================
+Figure                     After repair (est.)  Final extraction
+=========================  ===================  ===================
+setup slack, ss, func      +0.033 ns            +0.033 ns
+hold slack, ss / ff        0.197 / 0.078 ns     0.198 / 0.078 ns
+slew pins over, ss         105                  49
+capacitance pins over, ss  8                    5
+=========================  ===================  ===================
+
+The pins left over are on repair buffers sized for estimated nets
+(``wire13902/X`` at 190 fF against 81 fF, driving a scan net to
+``u_chan_q.u_update.term[23]``) and on release nets that kept the ECO's
+diodes after their new loads went behind a buffer (``reg_addr[3]`` at
+133 fF against the release's 19 fF, review finding 49).
+
+7 Sign-off of try 8
+===================
+
+``16_clip_final``, ``make eco-handoff-views`` (views/v1_4 at cbc03e8) and
+``signoff run signoff/katowice_cal_1_4.toml -j 11`` on that database:
+
+    SIGNOFF FAIL katowice_cal_1_4 (not signed off): 30 passed; failed: electrical, goals; not applicable: levels, record
+
+    fail slew/func/ss_100C_1v60: 49 pins over; worst u_chan_q.u_update.term[23]/SCD 3.465 ns (at most 1), antenna_pin_11/DIODE 3.465 ns (at most 1)
+    fail capacitance/func/ss_100C_1v60: 5 pins over; worst wire13902/X 189.9 fF (at most 81.49), load_slew13904/X 168.8 fF (at most 81.49)
+    fail nets_rerouted: 2017 (at most 700)
+
+``equiv``, ``rtl``, ``frozen`` (pins, pin order, outline, placement),
+timing (``slack`` 48 of 48, ``clocks`` 16 of 16), DRC, LVS, routing,
+antenna, power, IR and the trunk length fault passed. Its figures:
+
+================================  ==================================
+Figure                            Try 8, single repair round
+================================  ==================================
+cells added / removed / resized   281 / 0 / 0 (release cells)
+cells moved                       0
+nets routed again                 2,017 (goal at most 700)
+setup slack, ss (func)            +0.033 ns (release 1.3: +0.047)
+hold slack, ff                    +0.078 ns
+clock latency / skew              2.887 ns / 0.334 ns
+clock-pin slew at typical         114.24 ps
+power at the workload             85.02 mW (release 1.3: 84.89)
+IR drop                           0.060%
+================================  ==================================
+
+The own checks on that database (``make check-floorplan``,
+``clock-report``, ``trunk-report``, ``trunk-compare``, ``scan-shift``
+and ``scripts/reset_xcheck.sh --rtl-root build/v1_4``, with their ECO
+database arguments) all passed; the trunk comparison found every trunk
+net at its release 1.3 length on each layer.
+
+The nets routed again are twice the target. The detailed router's ECO
+rips up release nets beside the new ones, and each antenna round and the
+repair's route start again from several thousand markers (review finding
+51). The goal stays as derived in plan section 12.4, and the miss stands
+in the pending list.

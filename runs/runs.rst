@@ -233,14 +233,14 @@ report of the run. A dash marks a figure that the run did not record.
      - 48.26%
      - 017_clean_rebuild.rst
    * - 018
-     - 3bf833b (version 1.4 ECO on run 016's database)
-     - ECO detailed route (0 violations, 68 antenna nets, 2 after three rounds), no database saved (placement check, DPL-0033); not signed off
-     - \-
-     - \-
-     - \-
+     - cbc03e8 (version 1.4 ECO on run 016's database, eighth try)
+     - sign-off of the ECO: SIGNOFF FAIL (electrical: 49 slew and 5 capacitance pins over at ss; goals: 2,017 nets routed again against 700); not signed off
+     - +0.033
+     - 0
+     - +0.078
      - 0
      - 0
-     - \-
-     - \-
-     - \-
+     - 66,082
+     - 506,642
+     - 48.35%
      - 018_release_1_4.rst

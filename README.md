@@ -117,14 +117,23 @@ The ECO's sign-off configuration is `signoff/katowice_cal_1_4.toml`, and
 `make signoff` builds and checks the ECO after the release.
 
 Version 1.4 is **not signed off**, and release 1.3 stays the released
-design. In run 018 (`runs/018_release_1_4.rst`) the ECO placed its 212
-cells without moving a cell of the release, kept the tap and reset leaf
-rules, balanced the chains at 746 to 747 flops and routed its 323 nets
-with 0 violations, but left 68 nets over the antenna ratio. Three
-antenna rounds left 2, and the final placement check failed on an
-overlap that it does not name (DPL-0033), so no ECO database was saved. The extraction, the
-repair, the final database, the hand-off views and sign-off of version
-1.4 have not been run.
+design. Run 018 (`runs/018_release_1_4.rst`) built the ECO on run 016's
+database. Its eighth try (commits 1379685 and cbc03e8) placed the 212
+cells without moving, removing or resizing a cell of the release, kept
+the tap and reset leaf rules, balanced the chains at 746 to 747 flops,
+routed with 0 violations and 0 antenna nets, and repaired the new cells
+in one round. Sign-off of that database:
+
+    SIGNOFF FAIL katowice_cal_1_4 (not signed off): 30 passed; failed: electrical, goals; not applicable: levels, record
+
+`equiv`, `rtl`, `frozen`, timing (setup +0.033 ns at ss, hold +0.078 ns),
+clocks, DRC, LVS, routing, antenna, power and IR passed, and so did the
+own floorplan, clock, trunk, trunk length, scan shift and reset X checks
+on its database. It failed on 49 slew and 5 capacitance pins over their
+limits at ss (repair buffers sized for estimated nets, and release nets
+that kept the ECO's diodes) and on 2,017 nets routed again against the
+goal of 700 (plan section 12.4), which stands in the pending list.
+The repair now runs a second round on its own extraction (dbd2d12).
 
 ## Tools
 
