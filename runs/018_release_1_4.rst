@@ -275,3 +275,106 @@ rips up release nets beside the new ones, and each antenna round and the
 repair's route start again from several thousand markers (review finding
 51). The goal stays as derived in plan section 12.4, and the miss stands
 in the pending list.
+
+8 Two repair rounds (dbd2d12)
+=============================
+
+From dbd2d12, ``15_clip_eco`` runs twice, and a cell is new when release
+1.3's database lacks it, so that the ECO's diodes on a release net go
+behind its split buffer with the new loads. ``14_clip`` was not run
+again (its inputs are unchanged). The rounds (``15_clip_eco.txt``,
+``16_clip_final.txt``):
+
+=================================  ==============  ==============
+Figure, ss                         Round 1         Round 2
+=================================  ==============  ==============
+setup slack, extraction read       -7.371 ns       +0.034 ns
+slew / cap. pins over, same        517 / 75        22 / 3
+release nets split                 25              9
+nets routed again                  138             24
+antenna rounds (nets before each)  20, 1, 1        3, 1
+=================================  ==============  ==============
+
+Round 1 reads ``14_clip``'s extraction, round 2 its own result's. The
+extraction of round 2's result (``16_clip_final.txt`` and sign-off) gives
++0.033 ns of setup slack at ss, 0.197 ns of hold at ss and 0.078 ns at
+ff, and 26 slew and 3 capacitance pins over at ss.
+
+The second round did not close the limits, and left four slew pins more than it read. The worst pins are on three
+buffers that the resizer put on scan nets from new flops to release flops
+up to 820 um away; it sized them for estimated parasitics in both rounds
+(``wire13920/X`` 186.9 fF against 81.49 fF). The rest are release nets
+carrying new loads, within 0.12 ns of the slew limit. The long scan nets
+come from the chain filling (review finding 50), which takes a new flop
+from the shortest chain wherever that chain runs.
+
+9 Sign-off of the two-round database
+====================================
+
+``16_clip_final``, ``make eco-handoff-views`` (views/v1_4 unchanged) and
+``signoff run signoff/katowice_cal_1_4.toml --record -j 15``:
+
+    SIGNOFF OPEN katowice_cal_1_4 (not signed off): 30 passed; open: electrical, goals; not applicable: levels, record
+
+    fail slew/func/ss_100C_1v60: 26 pins over; worst u_chan_q.u_update.term[23]/SCD 3.421 ns (at most 1), antenna_pin_11/DIODE 3.421 ns (at most 1)
+    fail capacitance/func/ss_100C_1v60: 3 pins over; worst wire13920/X 186.9 fF (at most 81.49), wire13922/X 184.9 fF (at most 81.49)
+    fail nets_rerouted: 2140 (at most 700)
+
+Both stand in the pending list (rows ``katowice_cal_1_4:electrical`` and
+``katowice_cal_1_4:goals:nets_rerouted``). An earlier run on the same
+database, started before the electrical row was written, gave
+``SIGNOFF FAIL ... failed: electrical; open: goals`` with the same
+figures. The other 30 checks passed, ``equiv``, ``rtl``, ``frozen``,
+``slack``, ``clocks``, DRC and LVS among them. ``--record`` wrote the
+figures to ``runs/signoff.csv``.
+
+The own checks on this database passed: floorplan, clock report, trunk
+report, ``make trunk-compare`` (772 trunk nets in each report, ``TRUNK
+LENGTHS EQUAL``), scan shift and the reset X check with ``--rtl-root
+build/v1_4``.
+
+==================================  ==============================  ==============================
+Figure                              Version 1.4 (run 018)           Release 1.3 (run 016)
+==================================  ==============================  ==============================
+cells added / removed / resized     295 / 0 / 0 (goals 500, 0)      \-
+cells moved                         0 (goal 0)                      \-
+nets routed again                   2,140 (goal 700)                \-
+setup, func, ss_100C_1v60           +0.033 ns                       +0.047 ns
+setup, func, tt_025C_1v80           +1.931 ns                       +1.931 ns
+setup, func, ff_n40C_1v95           +2.294 ns                       +2.293 ns
+hold, func, ss_100C_1v60            +0.197 ns                       +0.202 ns
+hold, func, tt_025C_1v80            +0.132 ns                       +0.132 ns
+hold, func, ff_n40C_1v95            +0.078 ns                       +0.078 ns
+setup, shift, ss_100C_1v60          +1.818 ns                       +2.085 ns
+setup, shift, tt_025C_1v80          +7.847 ns                       +7.949 ns
+setup, shift, ff_n40C_1v95          +9.985 ns                       +10.039 ns
+hold, shift, ss / tt / ff           +0.197 / +0.132 / +0.078 ns     +0.202 / +0.132 / +0.078 ns
+clock latency / skew                2.886 / 0.333 ns                2.878 / 0.332 ns
+clock-pin slew at typical           114.2 ps                        113.8 ps
+power at the workload               85.04 mW                        84.89 mW
+IR drop                             0.060%                          0.060%
+cell area                           506,796 um2                     \-
+==================================  ==============================  ==============================
+
+The taps, reset leaves and chains that took the new flops are listed in
+``14_clip.txt`` of the ECO build (34 clock pins on 19 taps, 32 reset
+pins on 16 leaves, chains 747/747/747/747/747/746/746/746). The picture
+``runs/figures/run018_eco_region.png`` shows the changed region (new
+cells red, diodes orange, release cells grey, fill light grey, macros
+blue), drawn from this database by ``eco/region_picture.py``; the routed
+picture of the whole block is release 1.3's ``runs/figures/routed.png``.
+
+10 What is open
+===============
+
+- Version 1.4 is not signed off. ``electrical`` (26 slew and 3
+  capacitance pins over at ss) and ``goals:nets_rerouted`` (2,140
+  against 700) stand in the pending list with their reasons. The next
+  step is to place each new flop with its chain in view, so that no scan
+  net runs hundreds of um, and to hold the route to the changed nets.
+- ``--release`` was not run, since items are open.
+- The build from a clean checkout (``make signoff`` from an empty build
+  folder, release 1.3 and the ECO end to end) was not run for this
+  state. The ECO's stages ran in the release build folder, on the release
+  1.3 final database that it holds.
+- Release 1.3 (run 016) stays the released design.

@@ -233,14 +233,14 @@ report of the run. A dash marks a figure that the run did not record.
      - 48.26%
      - 017_clean_rebuild.rst
    * - 018
-     - cbc03e8 (version 1.4 ECO on run 016's database, eighth try)
-     - sign-off of the ECO: SIGNOFF FAIL (electrical: 49 slew and 5 capacitance pins over at ss; goals: 2,017 nets routed again against 700); not signed off
+     - dbd2d12 (version 1.4 ECO on run 016's database, two repair rounds; one round at cbc03e8)
+     - sign-off of the ECO: SIGNOFF OPEN (electrical: 26 slew and 3 capacitance pins over at ss, 49 and 5 with one round; goals: 2,140 nets routed again against 700); not signed off
      - +0.033
      - 0
      - +0.078
      - 0
      - 0
-     - 66,082
-     - 506,642
+     - 66,116
+     - 506,796
      - 48.35%
      - 018_release_1_4.rst
