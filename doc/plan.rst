@@ -902,21 +902,35 @@ and those gates, keep out of the rows beside the macros (whose gaps carry
 the macros' data and addresses), and keep up to four free sites on
 either side. Every gate is legalized with every other cell locked.
 
-The 34 flops are spread over the eight clk chains (review finding 41).
-The shortest chain takes the next flop, which is the new flop nearest to
-one of its flops, and the new flop goes in just ahead of that flop. A flop
-that follows a synchronizer's first stage keeps its place.
+The 34 flops are spread over the eight clk chains (review findings 41
+and 50). Each new flop goes in ahead of the chain flop where it adds the
+least scan wire, that is where the detour from that flop's predecessor
+through the new flop is shortest. A chain may take a flop only while it
+stays within the floorplan check's balance (1% of the mean length, 7
+flops) of the shortest chain, so the spread holds at the end. A flop that
+follows a synchronizer's first stage keeps its place.
+
+An input net of the difference whose new loads lie over 50 um from its
+release driver gets a new ``buf_4`` beside the driver, which takes those
+loads (review finding 49). The release net then gains one short branch,
+and the long wire hangs on a new cell that the repair stage may size.
 
 Only the nets whose pins changed are routed again, with the trunk held as
-special wiring as in the release's ECO. Pins left over the antenna ratio
-get a diode of their own beside their cell, and their nets are routed
-again, for up to five rounds.
+special wiring as in the release's ECO. A release net that only gained
+pins (a tap, a reset leaf, a test enable, a split input) keeps its wire,
+and the router only adds the branches. While the detailed router runs,
+every other signal net is held too, as special wiring of exactly its own
+shapes, so that the router cannot rip it up (review finding 51). A held
+net that the router's markers name after the first six iterations is set
+free for the next pass. Pins left over the antenna ratio get a diode of
+their own beside their cell, and their nets are routed again in the same
+way, for up to five rounds.
 
 Stage ``15_clip_eco`` runs twice: round 1 on the extraction of
 ``14_clip``, round 2 on its own result's extraction, since round 1 sizes
 its buffers for nets whose parasitics are estimated. Each round first
-gives a release net whose new loads (cells and diodes) lie over 100 um
-from its driver a new ``buf_4`` beside the driver for those loads. The
+gives a release net whose new loads (cells and diodes) still lie over
+100 um from its driver a new ``buf_4`` beside the driver for those loads. The
 resizer then sees only the nets that new cells drive: every other net is
 kept, and so is every cell of the release but the loads of those nets,
 since it cannot buffer in front of a kept load. It repairs slew and

@@ -6,6 +6,7 @@ source $flow_dir/clock_trunk.tcl
 source $flow_dir/reset_tree.tcl
 source $flow_dir/trunk_wire.tcl
 source [file join [file dirname [info script]] clip_fill.tcl]
+source [file join [file dirname [info script]] clip_antenna.tcl]
 set_thread_count $stage_threads
 set started [clock seconds]
 
@@ -500,6 +501,61 @@ foreach inst $new_insts {
     occupy $x $y [expr {$x + $width}] [expr {$y + $row_height}]
 }
 set allow_macro_rows 0
+
+# An input net of the difference whose new loads reach over 50 um from its
+# release driver gets a buffer beside that driver, which takes the new
+# loads. The release net then gains one short branch, and the long wire
+# hangs on a new cell that repair may size. In run 018 the new loads of
+# u_bridge.held_write took its net from 27 to 71 fF and its slew from 0.41
+# to 1.06 ns at ss, and a buffer put in by the repair stage after routing
+# left u_chan_i._6599_ at 1.12 ns, because its net had been routed again.
+set split_reach [clock_trunk::dbu 50.0]
+set split_buffer sky130_fd_sc_hd__buf_4
+set splits {}
+dict for {key net} $inputs {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$driver getInst] in $new_insts} continue
+    set driver_point [iterm_point $driver]
+    set loads {}
+    set far_reach 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] ni $new_insts} continue
+        lappend loads $iterm
+        set far_reach [expr {max($far_reach, [distance $driver_point [iterm_point $iterm]])}]
+    }
+    if {$far_reach < $split_reach} continue
+    set index [llength $splits]
+    set buffer [odb::dbInst_create $block [$db findMaster $split_buffer] clip_split_$index]
+    set split_net [odb::dbNet_create $block clip_split_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split_net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $split_net
+    }
+    set allow_macro_rows 1
+    set width [[$buffer getMaster] getWidth]
+    lassign $driver_point x y
+    set site ""
+    foreach pad_sites {4 2 1} {
+        set cell_pad [expr {$pad_sites * $site_width}]
+        set site [free_site $width $driver_point [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]]
+        if {$site ne ""} break
+    }
+    set cell_pad [expr {4 * $site_width}]
+    set allow_macro_rows 0
+    if {$site eq ""} { error "clip: no free site within 400 um of the driver of [$net getName] for its buffer" }
+    lassign $site gap x y orient
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    occupy $x $y [expr {$x + $width}] [expr {$y + $row_height}]
+    lappend new_insts $buffer
+    dict set nets split:$index $split_net
+    dict set position $buffer [centre $buffer]
+    lappend splits [list [$net getName] [llength $loads] [ord::dbu_to_microns $far_reach] [ord::dbu_to_microns $gap]]
+}
+step_log "[llength $splits] input nets with new loads over 50 um from their driver split by a buffer"
 check_placement -verbose
 
 set moved {}
@@ -656,35 +712,59 @@ proc after_first_stage {inst} {
     return 0
 }
 
-# The shortest chain takes the next flop, and the new flop nearest to one
-# of its flops goes in just ahead of that flop.
+# Each new flop goes in where it adds the least scan wire: ahead of a flop
+# of a chain, costed as the detour from that flop's predecessor through the
+# new flop. Taking the shortest chain wherever it ran gave scan nets of up
+# to 806 um in run 018, which broke the slew limit. A chain may take a flop
+# only while it stays within the floorplan check's balance (1% of the
+# mean length) of the shortest chain, so the spread holds at the end.
+set chain_total [expr {[tcl::mathop::+ {*}$lengths_before] + [llength $new_flops]}]
+set chain_balance [expr {int(0.01 * $chain_total / 8.0)}]
+set points [dict create]
+set blocked [dict create]
+dict for {index flops} $chains {
+    foreach inst $flops {
+        dict set points $inst [centre $inst]
+        if {[after_first_stage $inst]} { dict set blocked $inst 1 }
+    }
+}
+foreach inst $new_flops { dict set points $inst [centre $inst] }
+
+proc scan_detour {point before after} {
+    return [expr {[distance $before $point] + [distance $point $after] - [distance $before $after]}]
+}
+
 set waiting $new_flops
 set scan_used {}
 while {[llength $waiting]} {
-    set shortest ""
-    dict for {index flops} $chains {
-        if {$shortest eq "" || [llength $flops] < [llength [dict get $chains $shortest]]} { set shortest $index }
-    }
+    set lengths [lmap index [dict keys $chains] { llength [dict get $chains $index] }]
+    set shortest [tcl::mathfunc::min {*}$lengths]
     set best ""
-    foreach inst $waiting {
-        set point [centre $inst]
-        foreach other [dict get $chains $shortest] {
-            if {$other in $new_flops || [after_first_stage $other]} continue
-            set gap [distance $point [centre $other]]
-            if {$best eq "" || $gap < $best_distance} { set best [list $inst $other]; set best_distance $gap }
+    dict for {index flops} $chains {
+        if {[llength $flops] + 1 - $shortest > $chain_balance} continue
+        set previous [dict get $points [lindex $flops 0]]
+        foreach other [lrange $flops 1 end] {
+            set here [dict get $points $other]
+            if {![dict exists $blocked $other]} {
+                foreach inst $waiting {
+                    set cost [scan_detour [dict get $points $inst] $previous $here]
+                    if {$best eq "" || $cost < $best_cost} { set best [list $inst $index $other]; set best_cost $cost }
+                }
+            }
+            set previous $here
         }
     }
-    lassign $best inst follower
+    lassign $best inst chain follower
     set scan_in [$follower findITerm SCD]
     set chain_net [$scan_in getNet]
     $scan_in disconnect
     [$inst findITerm SCD] connect $chain_net
     $scan_in connect [[$inst findITerm Q] getNet]
-    set flops [dict get $chains $shortest]
+    set flops [dict get $chains $chain]
     set at [lsearch -exact $flops $follower]
-    dict set chains $shortest [linsert $flops $at $inst]
+    dict set chains $chain [linsert $flops $at $inst]
     set waiting [lsearch -all -inline -not -exact $waiting $inst]
-    lappend scan_used [list [$inst getName] $shortest [$follower getName] [ord::dbu_to_microns $best_distance]]
+    lappend scan_used [list [$inst getName] $chain [$follower getName] [ord::dbu_to_microns $best_cost]]
 }
 set lengths_after [lmap index [dict keys $chains] { llength [dict get $chains $index] }]
 step_log "chain lengths [join $lengths_before /] before, [join $lengths_after /] after"
@@ -702,18 +782,29 @@ global_connect
 # Routing
 # ---------------------------------------------------------------------------
 # Nets whose pins changed lose their wires and are routed again, as in the
-# release's ECO, with the trunk held and fill put back first.
+# release's ECO, with the trunk and every other net held and fill put back
+# first.
 set touched [dict create]
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net getSigType] in {POWER GROUND}} continue
     if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} { dict set touched $name $net }
 }
+# A release net that only gained pins keeps its wire, so that its release
+# part is not routed again on another path: u_chan_i._6599_, routed anew in
+# run 018, took 78 fF of wire against its release's 48 fF.
+set wires_kept 0
 dict for {name net} $touched {
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire eq "NULL"} continue
+    if {[dict exists $connections $name]} {
+        set now [net_pins $net]
+        set lost [lmap pin [dict get $connections $name] { if {$pin in $now} continue; set pin }]
+        if {![llength $lost]} { incr wires_kept; continue }
+    }
+    odb::dbWire_destroy $wire
 }
-step_log "[dict size $touched] nets to route"
+step_log "[dict size $touched] nets to route, $wires_kept of them release nets that keep their wire"
 set congestion_file $report_dir/14_clip.congestion.rpt
 file delete $congestion_file
 global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $congestion_file
@@ -728,40 +819,13 @@ step_log "incremental global route done, $overflow overflowing gcells"
 lassign [restore_fill $saved_fill] fill_restored fill_dropped fill_gap_cells
 step_log "$fill_restored fill and decap cells back in place, $fill_dropped under new cells, $fill_gap_cells fill cells in the gaps"
 check_placement -verbose
-detailed_route -output_drc $report_dir/14_clip.drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
-step_log "detailed route: $violations violations"
+lassign [clip_route::route 14_clip $touched $new_insts] violations route_passes beside freed
+step_log "detailed route: $violations violations after $route_passes passes, $beside release nets free beside new cells, [llength $freed] set free by markers"
 # Kept for a restart of the antenna rounds; not a stage of its own.
 write_db $build_dir/14_clip.routed.odb
 
-# Pins over the antenna ratio get a diode of their own beside their cell,
-# as in the release's route (plan section 8.1), and their nets are routed
-# again.
-source $flow_dir/antenna_pins.tcl
-set antenna_rounds 0
-while 1 {
-    set antennas [check_antennas -report_violating_nets -report_file $report_dir/14_clip.antenna.rpt]
-    if {$antennas == 0 || $antenna_rounds == $antenna_iterations} break
-    set pins [antenna_pins $report_dir/14_clip.antenna.rpt]
-    if {![llength $pins]} { error "clip: $antennas nets fail the antenna rule, and the report names no pin" }
-    set cleared [clear_fill_near $pins 10.0]
-    set before_diodes [dict create]
-    foreach inst [$block getInsts] {
-        if {[string match antenna_pin_* [$inst getName]]} { dict set before_diodes [$inst getName] 1 }
-    }
-    set diodes [add_pin_diodes $pins $diode_cell]
-    set new_diodes {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[string match antenna_pin_* $name] && ![dict exists $before_diodes $name]} { lappend new_diodes $inst }
-    }
-    clear_fill_under $new_diodes
-    restore_fill $cleared
-    detailed_route -output_drc $report_dir/14_clip.drc.rpt -verbose 1
-    set violations [drt::detailed_route_num_drvs]
-    incr antenna_rounds
-    step_log "antenna round $antenna_rounds: $antennas nets before, $diodes diodes, $violations routing violations after"
-}
+lassign [clip_antenna_rounds 14_clip] antennas antenna_rounds antenna_diodes antenna_freed
+set freed [lsort -unique [concat $freed $antenna_freed]]
 
 trunk_wire::release
 check_supplies
@@ -785,20 +849,28 @@ foreach {label value} [list \
         "cells of the release moved" [llength $moved] \
         "fill and decap cells under new cells" $fill_dropped \
         "largest legalization shift (um)" [format %.2f [ord::dbu_to_microns $displacement]] \
+        "input nets split by a buffer" [llength $splits] \
         "nets routed" [dict size $touched] \
+        "release nets that kept their wire" $wires_kept \
         "overflowing gcells" $overflow \
         "routing violations" $violations \
+        "release nets free beside new cells" $beside \
+        "release nets set free by markers" [llength $freed] \
+        "antenna rounds" $antenna_rounds \
+        "antenna diodes added" $antenna_diodes \
         "antenna nets left" $antennas] {
     lappend lines [format "  %-34s %12s" $label $value]
 }
 lappend lines "" "Cells by master"
 dict for {master count} $masters { lappend lines [format "  %-34s %12d" $master $count] }
+lappend lines "" "Input nets split by a buffer" [format "  %-40s %6s %12s %12s" net loads "reach (um)" "buffer (um)"]
+foreach entry $splits { lappend lines [format "  %-40s %6d %12.1f %12.1f" {*}$entry] }
 lappend lines "" "Clock taps" [format "  %-40s %-52s %6s %14s" flop tap pins "extent (um)"]
 foreach entry $tap_used { lappend lines [format "  %-40s %-52s %6d %14s" {*}$entry] }
 lappend lines "" "Reset leaves" [format "  %-40s %-24s %6s %14s" flop leaf loads "extent (um)"]
 foreach entry $reset_used { lappend lines [format "  %-40s %-24s %6d %14s" {*}$entry] }
 lappend lines "" "Scan chains: [join $lengths_before /] flops before, [join $lengths_after /] after" \
-    [format "  %-40s %6s %-44s %10s" flop chain "ahead of" "um"]
+    [format "  %-40s %6s %-44s %10s" flop chain "ahead of" "detour (um)"]
 foreach entry $scan_used { lappend lines [format "  %-40s %6d %-44s %10.1f" {*}$entry] }
 set channel [open $report_dir/14_clip.txt w]
 puts $channel [join $lines \n]
