@@ -378,12 +378,12 @@ $(ECO_BUILD)/views/stamp: $(FLOW_BUILD)/views/stamp
 	mkdir -p $(ECO_BUILD)
 	cp -r $(FLOW_BUILD)/views $(ECO_BUILD)/views
 
-$(ECO_STAMPS)/14_clip: eco/14_clip.tcl eco/clip_fill.tcl eco/clip_antenna.tcl eco/clip_route.tcl flow/antenna_pins.tcl $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(ECO_BUILD)/views/stamp $(ECO_BUILD)/clip_cells.tcl $(ECO_START) FORCE
+$(ECO_STAMPS)/14_clip: eco/14_clip.tcl eco/clip_fill.tcl eco/clip_antenna.tcl flow/antenna_pins.tcl $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(ECO_BUILD)/views/stamp $(ECO_BUILD)/clip_cells.tcl $(ECO_START) FORCE
 	$(flow_stamp)
 $(ECO_BUILD)/14_clip.odb: $(ECO_STAMPS)/14_clip
 	$(call flow_run,14_clip,$(OPENROAD_PNR) eco/14_clip.tcl)
 
-$(ECO_STAMPS)/15_clip_eco: eco/15_clip_eco.tcl eco/clip_fill.tcl eco/clip_antenna.tcl eco/clip_route.tcl flow/antenna_pins.tcl $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(ECO_BUILD)/14_clip.odb $(ECO_START) FORCE
+$(ECO_STAMPS)/15_clip_eco: eco/15_clip_eco.tcl eco/clip_fill.tcl eco/clip_antenna.tcl flow/antenna_pins.tcl $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(ECO_BUILD)/14_clip.odb $(ECO_START) FORCE
 	$(flow_stamp)
 $(ECO_BUILD)/15_clip_eco.odb: $(ECO_STAMPS)/15_clip_eco
 	$(call flow_run,15_clip_eco,env CLIP_ROUND=1 $(OPENROAD_PNR) eco/15_clip_eco.tcl)

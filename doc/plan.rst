@@ -918,13 +918,9 @@ and the long wire hangs on a new cell that the repair stage may size.
 Only the nets whose pins changed are routed again, with the trunk held as
 special wiring as in the release's ECO. A release net that only gained
 pins (a tap, a reset leaf, a test enable, a split input) keeps its wire,
-and the router only adds the branches. While the detailed router runs,
-every other signal net is held too, as special wiring of exactly its own
-shapes, so that the router cannot rip it up (review finding 51). A held
-net that the router's markers name after the first six iterations is set
-free for the next pass. Pins left over the antenna ratio get a diode of
-their own beside their cell, and their nets are routed again in the same
-way, for up to five rounds.
+and the router adds the branches. Pins left over the antenna ratio get a
+diode of their own beside their cell, and their nets are routed again,
+for up to five rounds.
 
 Stage ``15_clip_eco`` runs twice: round 1 on the extraction of
 ``14_clip``, round 2 on its own result's extraction, since round 1 sizes

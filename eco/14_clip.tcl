@@ -782,8 +782,7 @@ global_connect
 # Routing
 # ---------------------------------------------------------------------------
 # Nets whose pins changed lose their wires and are routed again, as in the
-# release's ECO, with the trunk and every other net held and fill put back
-# first.
+# release's ECO, with the trunk held and fill put back first.
 set touched [dict create]
 foreach net [$block getNets] {
     set name [$net getName]
@@ -819,13 +818,14 @@ step_log "incremental global route done, $overflow overflowing gcells"
 lassign [restore_fill $saved_fill] fill_restored fill_dropped fill_gap_cells
 step_log "$fill_restored fill and decap cells back in place, $fill_dropped under new cells, $fill_gap_cells fill cells in the gaps"
 check_placement -verbose
-lassign [clip_route::route 14_clip $touched $new_insts] violations route_passes beside freed
-step_log "detailed route: $violations violations after $route_passes passes, $beside release nets free beside new cells, [llength $freed] set free by markers"
+detailed_route -output_drc $report_dir/14_clip.drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+step_log "detailed route: $violations violations"
 # Kept for a restart of the antenna rounds; not a stage of its own.
 write_db $build_dir/14_clip.routed.odb
 
-lassign [clip_antenna_rounds 14_clip] antennas antenna_rounds antenna_diodes antenna_freed
-set freed [lsort -unique [concat $freed $antenna_freed]]
+lassign [clip_antenna_rounds 14_clip] antennas antenna_rounds antenna_diodes
+if {$antenna_rounds} { set violations [drt::detailed_route_num_drvs] }
 
 trunk_wire::release
 check_supplies
@@ -854,8 +854,6 @@ foreach {label value} [list \
         "release nets that kept their wire" $wires_kept \
         "overflowing gcells" $overflow \
         "routing violations" $violations \
-        "release nets free beside new cells" $beside \
-        "release nets set free by markers" [llength $freed] \
         "antenna rounds" $antenna_rounds \
         "antenna diodes added" $antenna_diodes \
         "antenna nets left" $antennas] {

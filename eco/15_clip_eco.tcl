@@ -154,7 +154,6 @@ step_log "round $round, extracted $source: [figures_text $before]"
 set after $before
 set repaired 0
 set isolated {}
-set freed {}
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -322,20 +321,13 @@ if {[timing_misses $before]} {
     }
     set repaired [dict size $touched]
     global_route -end_incremental -allow_congestion -congestion_iterations 10
-    set changed_cells {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
-        lappend changed_cells $inst
-    }
     restore_fill $saved_fill
-    lassign [clip_route::route 15_clip_eco $touched $changed_cells] violations route_passes beside freed
-    step_log "[dict size $touched] nets routed again, $violations routing violations after $route_passes passes, $beside release nets free beside [llength $changed_cells] new or changed cells, [llength $freed] set free by markers"
+    detailed_route -output_drc $report_dir/15_clip_eco.drc.rpt -verbose 1
+    step_log "[dict size $touched] nets routed again, [drt::detailed_route_num_drvs] routing violations"
     # Repair is over, and the antenna diodes connect to kept nets too.
     foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
     foreach net [$block getNets] { $net setDoNotTouch 0 }
-    lassign [clip_antenna_rounds 15_clip_eco] antennas antenna_rounds antenna_diodes antenna_freed
-    set freed [lsort -unique [concat $freed $antenna_freed]]
+    lassign [clip_antenna_rounds 15_clip_eco] antennas antenna_rounds antenna_diodes
     if {$antennas} { error "clip: $antennas antenna nets after the repair's route and $antenna_rounds antenna rounds" }
     trunk_wire::release
     check_supplies
@@ -370,7 +362,6 @@ if {[timing_misses $before]} {
 set channel [open $report_dir/15_clip_eco.txt [expr {$round == 1 ? "w" : "a"}]]
 puts $channel "[expr {$round == 1 ? "" : "\n"}]Round $round: extraction of $source and repair of the new cells only"
 puts $channel [format "  %-34s %12d" "nets routed again by repair" $repaired]
-puts $channel [format "  %-34s %12d" "release nets set free by markers" [llength $freed]]
 puts $channel [format "  %-34s %12d" "release nets split by a buffer" [llength $isolated]]
 foreach entry $isolated { puts $channel [format "    %-48s %3d new loads, %8.1f um" {*}$entry] }
 reset_tree::write_figures $channel "Slack on $source's extraction (ns)" [dict remove $before violations]

@@ -3,19 +3,16 @@
 # ---------------------------------------------------------------------------
 # Pins over the antenna ratio get a diode of their own beside their cell,
 # as in the release's route (plan section 8.1), and their nets are routed
-# again with the rest held (clip_route.tcl), for at most antenna_iterations
-# rounds. Only the fill near the pins comes out, since after a detailed
-# route each removed cell costs the router a long update. Returns {nets
-# left, rounds, diodes, release nets set free by markers}.
+# again, for at most antenna_iterations rounds. Only the fill near the pins
+# comes out, since after a detailed route each removed cell costs the
+# router a long update. Returns {nets left, rounds, diodes}.
 source $::flow_dir/antenna_pins.tcl
-source [file join [file dirname [info script]] clip_route.tcl]
 
 proc clip_antenna_rounds {stage} {
     set block [ord::get_db_block]
     set report $::report_dir/$stage.antenna.rpt
     set rounds 0
     set diodes_added 0
-    set freed {}
     while 1 {
         set antennas [check_antennas -report_violating_nets -report_file $report]
         if {$antennas == 0 || $rounds == $::antenna_iterations} break
@@ -28,23 +25,16 @@ proc clip_antenna_rounds {stage} {
         }
         set diodes [add_pin_diodes $pins $::diode_cell]
         set new_diodes {}
-        set free [dict create]
         foreach inst [$block getInsts] {
             set name [$inst getName]
-            if {![string match antenna_pin_* $name] || [dict exists $before $name]} continue
-            lappend new_diodes $inst
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set free [$net getName] $net }
-            }
+            if {[string match antenna_pin_* $name] && ![dict exists $before $name]} { lappend new_diodes $inst }
         }
         clear_fill_under $new_diodes
         restore_fill $cleared
-        lassign [clip_route::route $stage $free $new_diodes] violations passes beside marked
-        lappend freed {*}$marked
+        detailed_route -output_drc $::report_dir/$stage.drc.rpt -verbose 1
         incr rounds
         incr diodes_added $diodes
-        stage_log "$stage antenna round $rounds: $antennas nets before, $diodes diodes on [dict size $free] nets, $violations routing violations after $passes passes"
+        stage_log "$stage antenna round $rounds: $antennas nets before, $diodes diodes, [drt::detailed_route_num_drvs] routing violations after"
     }
-    return [list $antennas $rounds $diodes_added [lsort -unique $freed]]
+    return [list $antennas $rounds $diodes_added]
 }
