@@ -499,8 +499,9 @@ are listed below.
 Findings of the ECO's build
 ---------------------------
 
-These were found while building the ECO in run 018 (``runs/018_release_1_4.rst``),
-from the tools' messages, the extracted timing and the placement.
+These were found while building the ECO in runs 018 and 019
+(``runs/018_release_1_4.rst``, ``runs/019_release_1_4.rst``), from the
+tools' messages, the extracted timing and the placement.
 
 .. list-table::
    :header-rows: 1
@@ -541,21 +542,46 @@ from the tools' messages, the extracted timing and the placement.
        capacitance pins over at ss after one repair round (try 8)
      - serious
      - Such loads and diodes go behind a new ``buf_4`` beside the
-       driver, and the repair runs a second round on its own extraction
+       driver, at placement for loads over 50 um away (finding 52), and
+       the repair runs a second round on its own extraction
      - sign-off ``electrical``
    * - 50
      - Chains filled shortest first can take a new flop far from every
        flop of the chain
      - Scan nets to new flops up to 820 um long (try 8)
      - minor
-     - Not changed: the far scan loads go behind a new buffer (finding
-       49). A flop placed with its chain in view would be shorter
-     - sign-off ``electrical``, scan shift on the ECO database
+     - Each new flop goes in where the detour from its predecessor is
+       shortest, among the chains that stay within the balance
+     - sign-off ``electrical``, floorplan check and scan shift on the ECO
+       database
    * - 51
      - The detailed router's ECO rips up release nets beside the new
        ones, and each antenna round routes again
      - 1,394 nets routed again after ``14_clip`` against the target of
        700 (plan section 12.4)
      - serious
-     - Not fixed in run 018; the miss stands in the pending list
+     - Not fixed. With every other net held as special wiring (run 019),
+       the route did not converge, since held wires stand over the new
+       cells' pins (finding 53); the miss stands in the pending list
+     - sign-off ``goals``
+   * - 52
+     - A release net whose pins change is routed anew on another path,
+       and the ECO may not resize its driver
+     - ``u_chan_i._6599_`` (inv_1) went from 48 to 78 fF of wire and 0.74
+       to 1.12 ns of slew at ss, ``u_bridge.held_write`` from 27 to 71 fF
+       and 0.41 to 1.06 ns (run 018)
+     - serious
+     - A net that only gained pins keeps its wire. An input net whose new
+       loads lie over 50 um from its driver gets a buffer at placement,
+       so the release net gains one short branch
+     - sign-off ``electrical``
+   * - 53
+     - Held wires over a new cell's pins leave the router no access, and
+       every marker against them stays
+     - With every other net held, 818 violations after six iterations,
+       190 held nets named by them; with those free, 862 after 31 more
+       iterations (run 019)
+     - serious
+     - The route keeps the router's own ECO, which rips up neighbours
+       (finding 51)
      - sign-off ``goals``

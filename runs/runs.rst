@@ -244,3 +244,15 @@ report of the run. A dash marks a figure that the run did not record.
      - 506,796
      - 48.35%
      - 018_release_1_4.rst
+   * - 019
+     - 26e30c9 (version 1.4 ECO on run 016's database: chains by least detour, far inputs split at placement, kept wires; held route tried at e12359c)
+     - sign-off of the ECO: SIGNOFF OPEN (goals: 2,025 nets routed again against 700; electrical passes); not signed off
+     - +0.031
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 66,096
+     - 506,676
+     - 48.35%
+     - 019_release_1_4.rst

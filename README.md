@@ -95,8 +95,8 @@ own check passing, every stage database, report and view equal to run
 
 Open: the design exceeds the planned size (65,748 final cells against
 37,000, `doc/plan.rst` section 10), which stays in the pending list.
-Version 1.4 (below) is not signed off: its sign-off is OPEN on two
-pending items.
+Version 1.4 (below) is not signed off: its sign-off is OPEN on one
+pending item.
 
 ## Version 1.4
 
@@ -119,36 +119,38 @@ The ECO's sign-off configuration is `signoff/katowice_cal_1_4.toml`, and
 `make signoff` builds and checks the ECO after the release.
 
 Version 1.4 is **not signed off**, and release 1.3 stays the released
-design. Run 018 (`runs/018_release_1_4.rst`) built the ECO on release
-1.3's final database: 14_clip at commit 1379685, the two repair rounds
-of 15_clip_eco at dbd2d12. It placed the 212 cells without moving,
+design. Run 019 (`runs/019_release_1_4.rst`) built the ECO at commit
+26e30c9 on release 1.3's final database with `make eco-build`. It placed
+the 212 cells and 17 buffers for far input loads without moving,
 removing or resizing a cell of the release, kept the tap and reset leaf
-rules, balanced the chains at 746 to 747 flops, and routed with 0
-violations and 0 antenna nets. Sign-off of that database:
+rules, put each new flop in the chain where it adds the least scan wire
+(chains 742 to 749 flops), kept the wires of the 85 release nets that
+only gained pins, and routed with 0 violations and 0 antenna nets. Sign-off
+of that database:
 
-    SIGNOFF OPEN katowice_cal_1_4 (not signed off): 30 passed; open: electrical, goals; not applicable: levels, record
+    SIGNOFF OPEN katowice_cal_1_4 (not signed off): 31 passed; open: goals; not applicable: levels, record
 
-| Figure | Version 1.4 (run 018) | Release 1.3 (run 016) |
-|---|---|---|
-| Setup slack at ss, func / shift | +0.033 / +1.818 ns | +0.047 / +2.085 ns |
-| Hold slack at ff | +0.078 ns | +0.078 ns |
-| Clock latency / skew (sign-off) | 2.886 / 0.333 ns | 2.878 / 0.332 ns |
-| Cells added / removed / resized / moved | 295 / 0 / 0 / 0 | |
-| Nets routed again | 2,140 (goal 700) | |
-| Slew / capacitance pins over at ss | 26 / 3 | 0 / 0 |
-| Power at the workload | 85.04 mW | 84.89 mW |
+| Figure | Version 1.4 (run 019) | Version 1.4 (run 018) | Release 1.3 (run 016) |
+|---|---|---|---|
+| Setup slack at ss, func / shift | +0.031 / +1.701 ns | +0.033 / +1.818 ns | +0.047 / +2.085 ns |
+| Hold slack at ff | +0.078 ns | +0.078 ns | +0.078 ns |
+| Clock latency / skew (sign-off) | 2.886 / 0.332 ns | 2.886 / 0.333 ns | 2.878 / 0.332 ns |
+| Cells added / removed / resized / moved | 285 / 0 / 0 / 0 | 295 / 0 / 0 / 0 | |
+| Nets routed again | 2,025 (goal 700) | 2,140 | |
+| Slew / capacitance pins over at ss | 0 / 0 | 26 / 3 | 0 / 0 |
+| Power at the workload | 85.00 mW | 85.04 mW | 84.89 mW |
 
-`equiv`, `rtl`, `frozen`, timing, clocks, DRC, LVS, routing, antenna,
-power and IR pass, and so do the own floorplan, clock, trunk, trunk
-length, scan shift and reset X checks on its database. Two items are
-open, each in the pending list: `electrical`, with 26 slew and 3
-capacitance pins over at ss, the worst on buffers that the repair put on
-scan nets from new flops to release flops up to 820 um away, and
-`goals:nets_rerouted`, with 2,140 nets routed again against the goal of
-700 (plan section 12.4), since the router's ECO rips up neighbouring
-release nets. `--release` and the end-to-end build from a clean checkout
-were not run. The changed region is pictured in
-`runs/figures/run018_eco_region.png` (new cells red).
+`equiv`, `rtl`, `frozen`, timing, `electrical`, clocks, DRC, LVS,
+routing, antenna, power and IR pass, and so do the own floorplan, clock,
+trunk, trunk length, scan shift and reset X checks on its database. One
+item is open, in the pending list: `goals:nets_rerouted`, with 2,025 nets
+routed again against the goal of 700 (plan section 12.4), since the
+router's ECO rips up neighbouring release nets. Holding every other net
+as special wiring during the route was tried (commit e12359c) and did not
+converge. `--release` was not run, since an item is open, and the
+end-to-end build from a clean checkout was not run for this state. The
+changed region is pictured in `runs/figures/run019_eco_region.png` (new
+cells red).
 
 ## Tools
 
