@@ -215,6 +215,8 @@ flow-clean:
 #   unit          unit benches of the shared blocks
 #   bench         the top-level bench through signoff
 #   model-long    the model's convergence runs (minutes, outside CI)
+#   model-bounds  the skew and tone frequency at which calibration leaves
+#                 the output worse than the reset values (minutes, outside CI)
 #   paths         worst setup slack by path class on FLOW_DB (default 7_dplace)
 #   proof-farrow  cal_farrow against its lane1 load mutant, then the planted
 #                 lane swap, which must fail (about 8 minutes)
@@ -223,7 +225,7 @@ flow-clean:
 #   signoff       rebuild to GDS, then the signoff command and the own checks
 #                 (scripts/signoff_all.sh; hours, outside CI)
 
-.PHONY: ci cases unit bench model-long paths proof-farrow proof-bridge signoff
+.PHONY: ci cases unit bench model-long model-bounds paths proof-farrow proof-bridge signoff
 
 signoff:
 	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff_all.sh
@@ -242,6 +244,9 @@ bench:
 
 model-long:
 	python3 model/long_run.py
+
+model-bounds:
+	python3 model/skew_bounds.py --processes 8
 
 paths:
 	$(OPENROAD) scripts/path_classes.tcl
@@ -265,12 +270,14 @@ proof-bridge:
 #   scan-shift     shift simulation through every chain of SCAN_DB
 #   reset-xcheck   four-state output check after reset, on the RTL and on
 #                  XCHECK_DESIGN (a netlist or database; empty for RTL only)
+#   reset-pulse    the shortest rst_n low time against the reset pins'
+#                  pulse widths at the slow corner, on PULSE_DB
 
 SCAN_DB       ?= $(FLOW_BUILD)/8_stitch.odb
 XCHECK_DESIGN ?= $(SCAN_DB)
 
 stitch: $(FLOW_BUILD)/8_stitch.odb
-.PHONY: stitch scan-shift reset-xcheck
+.PHONY: stitch scan-shift reset-xcheck reset-pulse
 
 $(FLOW_STAMPS)/8_stitch: flow/8_stitch.tcl $(FLOW_COMMON) $(FLOW_BUILD)/7_dplace.odb FORCE
 	$(flow_stamp)
@@ -282,6 +289,11 @@ scan-shift:
 
 reset-xcheck:
 	bash scripts/reset_xcheck.sh $(XCHECK_DESIGN)
+
+# The shortest rst_n pulse against the reset pins' pulse widths
+PULSE_DB ?= $(FLOW_BUILD)/final.odb
+reset-pulse:
+	PULSE_DB=$(PULSE_DB) openroad -no_init -exit -threads 1 scripts/reset_pulse.tcl
 include flow/handoff.mk
 
 # ---------------------------------------------------------------------------

@@ -157,7 +157,8 @@ foreach row [list $row_q $row_i] {
 # Pins
 # ---------------------------------------------------------------------------
 # Pin centres sit on the routing tracks of their layer. West and east pins
-# are on met3, north and south pins on met2.
+# are on met3, north and south pins on met2, and the clock ports on met3
+# on either edge, where their trunks start.
 proc bus_bits {pattern} {
     set bits {}
     foreach term [$::block getBTerms] {
@@ -173,16 +174,17 @@ proc bus_bits {pattern} {
 }
 
 proc place_edge_pins {names edge from to} {
-    set layer [expr {$edge in {west east} ? $::pin_layer_ew : $::pin_layer_ns}]
-    set tech_layer [[$::db getTech] findLayer $layer]
-    set pitch  [um [$tech_layer getPitch]]
-    set offset [um [$tech_layer getOffset]]
-    set width  [um [$tech_layer getWidth]]
-    set depth  [expr {4 * $width}]
     set count  [llength $names]
     set step   [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
     set index 0
     foreach name $names {
+        set layer [expr {$edge in {west east} ? $::pin_layer_ew : $::pin_layer_ns}]
+        if {$name in $::trunk_ports} { set layer $::clock_pin_layer }
+        set tech_layer [[$::db getTech] findLayer $layer]
+        set pitch  [um [$tech_layer getPitch]]
+        set offset [um [$tech_layer getOffset]]
+        set width  [um [$tech_layer getWidth]]
+        set depth  [expr {4 * $width}]
         set position [expr {$from + $index * $step}]
         set position [expr {round(($position - $offset) / $pitch) * $pitch + $offset}]
         switch $edge {

@@ -37,11 +37,23 @@ global_connect
 # pclk tree
 # ---------------------------------------------------------------------------
 # With two corners loaded the tree builder picks a dummy load that has no
-# layout (CTS-0118), so it adds none.
+# layout (CTS-0118), so it adds none. Its nets down to the last buffer level
+# take the trunk rule below, with clk's, and are wired in 9_trunk.
 set pclk_net [[$block findBTerm pclk] getNet]
 clock_tree_synthesis -clk_nets [$pclk_net getName] -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -apply_ndr none -dont_use_dummy_load
+
+# A port has no diffusion to drain the charge of a long run, so the root
+# buffer stands at the pin, as clk's feed inverter does, and drives the run
+# to the leaves.
+set pclk_box [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
+foreach iterm [$pclk_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    clock_trunk::place [$iterm getInst] [expr {([$pclk_box xMin] + [$pclk_box xMax]) / 2}] [$pclk_box yMin]
+}
 detailed_placement
+clock_trunk::fix
+stage_log "pclk tree: [llength [clock_trunk::tree_buffers pclk]] buffers, [llength [clock_trunk::tree_trunk pclk]] trunk nets"
 
 # ---------------------------------------------------------------------------
 # Balance

@@ -90,10 +90,70 @@ proc clock_trunk::buffers {} {
     return $found
 }
 
+# ---------------------------------------------------------------------------
+# Trees of the other clock ports
+# ---------------------------------------------------------------------------
+# Every clock port but clk has a tree of the tree builder. Its trunk runs
+# from the port to the inputs of the last buffer level, so it holds every
+# net of the tree whose loads are all buffers.
+proc clock_trunk::other_ports {} {
+    return [lmap name $::trunk_ports { if {$name eq $::clock_port} continue; set name }]
+}
+
+proc clock_trunk::tree_nets {port} {
+    set term [[ord::get_db_block] findBTerm $port]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "clock_trunk: no net on port $port" }
+    set found {}
+    set nets [list [$term getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_buffer $inst]} continue
+            set next [output_net $inst]
+            if {$next ne "NULL"} { lappend nets $next }
+        }
+    }
+    return $found
+}
+
+proc clock_trunk::tree_buffers {port} {
+    set found {}
+    foreach net [tree_nets $port] {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [is_buffer [$driver getInst]]} { lappend found [$driver getInst] }
+    }
+    return $found
+}
+
+# A port whose net has a load that is not a buffer has no tree yet, and so
+# no trunk.
+proc clock_trunk::tree_trunk {port} {
+    set found {}
+    foreach net [tree_nets $port] {
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+        if {![llength $loads]} continue
+        set all_buffers 1
+        foreach iterm $loads { if {![is_buffer [$iterm getInst]]} { set all_buffers 0; break } }
+        if {$all_buffers} { lappend found $net }
+    }
+    return $found
+}
+
 # Every net from the port down to the taps: the port net, the nets that
 # trunk buffers drive above the taps and the clock gates' outputs. The taps'
-# own nets and their pads reach the registers and are not trunk.
+# own nets and their pads reach the registers and are not trunk. The other
+# clock ports' trunks follow.
 proc clock_trunk::nets {} {
+    set found [clk_nets]
+    foreach port [other_ports] { lappend found {*}[tree_trunk $port] }
+    return $found
+}
+
+proc clock_trunk::clk_nets {} {
     set found [list [port_net]]
     foreach inst [buffers] {
         if {[regexp {_tap_[0-9]+(_pad_[0-9]+)?$} [$inst getName]]} continue
@@ -618,14 +678,21 @@ proc clock_trunk::apply_rule {} {
 }
 
 proc clock_trunk::fix {} {
-    foreach inst [concat [buffers] [gates]] { $inst setPlacementStatus FIRM }
+    foreach inst [concat [buffers] [gates] [other_buffers]] { $inst setPlacementStatus FIRM }
 }
 
 # Repair must not resize or remove a trunk buffer, which would undo the
-# balance. The gates stay free, since a do-not-touch gate also bars buffers
-# on its enable net (RSZ-3006).
+# balance and move the pins that the scripted trunk wire lands on. The
+# gates stay free, since a do-not-touch gate also bars buffers on its
+# enable net (RSZ-3006).
 proc clock_trunk::protect {} {
-    foreach inst [buffers] { $inst setDoNotTouch 1 }
+    foreach inst [concat [buffers] [other_buffers]] { $inst setDoNotTouch 1 }
+}
+
+proc clock_trunk::other_buffers {} {
+    set found {}
+    foreach port [other_ports] { lappend found {*}[tree_buffers $port] }
+    return $found
 }
 
 # ---------------------------------------------------------------------------

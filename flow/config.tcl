@@ -75,6 +75,8 @@ set utilization_tolerance 0.02
 set scan_prefix      sky130_fd_sc_hd__s
 set pin_layer_ew     met3
 set pin_layer_ns     met2
+# The clock ports are on met3 on either edge, where their trunks start.
+set clock_pin_layer  met3
 
 # ---------------------------------------------------------------------------
 # Taps
@@ -120,6 +122,10 @@ proc scan_twin {master_name} {
 # Clock tree
 # ---------------------------------------------------------------------------
 set clock_port      clk
+# Every clock whose tree has a trunk under the trunk rule: clk's is built
+# by clock_trunk.tcl, pclk's by the tree builder, and both are wired by
+# trunk_wire.tcl.
+set trunk_ports     {clk pclk}
 set clock_buffer    sky130_fd_sc_hd__clkbuf_16
 set clock_inverter  sky130_fd_sc_hd__clkinv_16
 set stage_threads   8

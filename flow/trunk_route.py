@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# trunk_route.py  --  route the clk trunk on met3 and met4 by script
+# trunk_route.py  --  route clock trunks on met3 and met4 by script
 # ---------------------------------------------------------------------------
 # Reads the problem that trunk_wire.tcl writes and writes each trunk net's
 # wiring: a via stack straight onto every pin, met3 across a row and met4
@@ -218,6 +218,10 @@ def place_stacks(grid, shapes, nets, order):
                     continue
                 i = (x - grid.x0) // grid.step
                 r = (y - grid.y0 + grid.pitch // 2) // grid.pitch
+                # a port on the north or south edge lies beyond the last
+                # row, and its stub runs on met3 to the nearest row's track
+                if layer == "met3":
+                    r = min(max(r, 0), grid.rows - 1)
                 if not (0 <= i < grid.nx and 0 <= r < grid.rows):
                     continue
                 if grid.blocked[MET3][r * grid.nx + i]:

@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------------------
-# trunk_wire.tcl  --  the clk trunk wired by script on met3 and met4
+# trunk_wire.tcl  --  clock trunks wired by script on met3 and met4
 # ---------------------------------------------------------------------------
 # Every trunk net (clock_trunk::nets: the clk port net, the nets that the
-# trunk's inverters drive and the gate clones' outputs to their taps) gets
+# trunk's inverters drive and the gate clones' outputs to their taps, and
+# pclk's nets from its port to its last buffer level) gets
 # its wiring here, not from the routers: a via stack straight onto each
 # pin, met3 across a row and met4 up and down a column, both at the rule's
 # double width and with the rule's double spacing (trunk_route.py).
@@ -223,7 +224,7 @@ proc trunk_wire::write_problem {file nets} {
         }
     }
     foreach bterm [$block getBTerms] {
-        if {[$bterm getName] eq $::clock_port} continue
+        if {[$bterm getName] in $::trunk_ports} continue
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 set layer [$box getTechLayer]

@@ -5,7 +5,6 @@
 module cal_apb_bridge (
   input         pclk,
   input         prst_n,
-  input         rst_n,
   input         test_mode,
   input         apb_psel,
   input         apb_penable,
@@ -59,13 +58,17 @@ module cal_apb_bridge (
   // ==========================================================================
 
   // Sample-domain reset seen from pclk
-  // The reset synchronizer asserts asynchronously so that a short rst_n
-  // pulse is never missed. Its output passes two more flops before any
-  // state logic reads it, because the asynchronous edge can fall in the
-  // setup window of the state flops.
+  // The pclk side takes its view of the sample-domain reset from the clk
+  // side's synchronized reset rst_sync_n, not from rst_n, so that the two
+  // sides always agree: a rst_n pulse that resets the clk side holds
+  // rst_sync_n low for at least one clk cycle, which always reaches this
+  // synchronizer, and a pulse that the clk side misses reaches neither.
+  // The synchronizer asserts asynchronously, and its output passes two more
+  // flops before any state logic reads it, because the asynchronous edge
+  // can fall in the setup window of the state flops.
   cal_reset_sync u_sample_reset_pclk (
     .clk       (pclk),
-    .rst_in_n  (rst_n),
+    .rst_in_n  (rst_sync_n),
     .test_mode (test_mode),
     .rst_out_n (sample_reset_n)
   );
@@ -130,8 +133,8 @@ module cal_apb_bridge (
   end
 
   // Request block after a sample-domain reset
-  // The hold flag lags rst_n by two pclk edges, and a short pulse can reset
-  // and release the clk side inside that lag. A request raised there would
+  // The hold flag lags sample_reset_n by two pclk edges, and rst_sync_n can
+  // fall and rise again inside that lag. A request raised there would
   // be performed and then refused, so the level is held low from the reset
   // until the flag has been seen low. The clk side is itself in reset when
   // this flop clears.

@@ -86,7 +86,6 @@ module katowice_cal #(
   cal_apb_bridge u_bridge (
     .pclk        (pclk),
     .prst_n      (prst_n),
-    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),

@@ -166,8 +166,9 @@ figure "rows inside a macro halo" $rows_in_halo "" [verdict [expr {$rows_in_halo
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
-# West and east pins on met3, north and south pins on met2. clk is the
-# southmost west pin, at the southwest corner. Channel I takes the north
+# West and east pins on met3, north and south pins on met2, the clock ports
+# on met3 on either edge. clk is the southmost west pin, at the southwest
+# corner. Channel I takes the north
 # half of the west and east edges and channel Q the south half.
 section "Pins"
 proc pin_side {pattern} {
@@ -207,6 +208,7 @@ foreach term [$block getBTerms] {
         south { set on_edge [expr {[$box yMin] == [$die yMin]}]; set expected $pin_layer_ns }
     }
     if {!$on_edge} { lappend wrong_side $name }
+    if {$name in $trunk_ports} { set expected $clock_pin_layer }
     if {$layer ne $expected} { lappend wrong_layer $name }
     if {[regexp {^(adc|ref|out)_i_} $name] && $y <= $middle} { lappend wrong_half $name }
     if {[regexp {^(adc|ref|out)_q_} $name] && $y >= $middle} { lappend wrong_half $name }

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# clock_report.tcl  --  clk insertion delay, skew and transition by corner
+# clock_report.tcl  --  clock insertion delay, skew and transition by corner
 # ---------------------------------------------------------------------------
 source [file join [file dirname [file normalize [info script]]] .. flow session.tcl]
 
@@ -83,14 +83,18 @@ proc measure_corner {role} {
     foreach master $::sram_masters { read_liberty [sram_lib $master] }
     read_db $::database
 
-    lassign [clock_network $::clock_port] nets sinks bare
-    if {![llength $sinks]} { error "no clock pin found below $::clock_port" }
-    if {[llength $bare]} {
-        error "no clock tree: [llength $bare] clock pins hang on the port or a gate directly, first [[lindex $bare 0] getName]"
+    set networks [dict create]
+    foreach port $::trunk_ports {
+        lassign [clock_network $port] nets sinks bare
+        if {![llength $sinks]} { error "no clock pin found below $port" }
+        if {[llength $bare]} {
+            error "no $port tree: [llength $bare] clock pins hang on the port or a gate directly, first [[lindex $bare 0] getName]"
+        }
+        dict set networks $port [list $nets $sinks]
     }
 
     set routed 0
-    foreach net $nets { if {[$net getWire] ne "NULL"} { set routed 1; break } }
+    foreach net [lindex [dict get $networks $::clock_port] 0] { if {[$net getWire] ne "NULL"} { set routed 1; break } }
     if {$routed} {
         define_process_corner -ext_model_index 0 $role
         extract_parasitics -ext_model_file [dict get $::extraction_rules $role]
@@ -121,11 +125,22 @@ proc measure_corner {role} {
         if {![$clock is_propagated]} { error "clock [get_name $clock] is ideal" }
     }
 
+    puts "RESULT corner $corner"
+    puts "RESULT parasitics $parasitics"
+    foreach entry $::derates { puts "RESULT derate $entry" }
+    dict for {port network} $networks {
+        lassign $network nets sinks
+        measure_clock $port $nets $sinks
+    }
+}
+
+# Figures of one clock, as RESULT lines headed by its port
+proc measure_clock {port nets sinks} {
     set times {}
     foreach iterm $sinks {
         set pin [get_pins [$iterm getName]]
         set time [get_property $pin arrival_max_rise]
-        if {$time eq "" || abs($time) > 1e6} { error "no clk arrival at [$iterm getName]" }
+        if {$time eq "" || abs($time) > 1e6} { error "no $port arrival at [$iterm getName]" }
         lappend times [list $time [$iterm getName]]
     }
     set times [lsort -real -index 0 $times]
@@ -153,19 +168,16 @@ proc measure_corner {role} {
             }
         }
     }
-    set port_slew [tcl::mathfunc::max [get_property [get_ports $::clock_port] slew_max_rise] [get_property [get_ports $::clock_port] slew_max_fall]]
-    if {$port_slew > $worst_slew} { set worst_slew $port_slew; set worst_pin $::clock_port }
+    set port_slew [tcl::mathfunc::max [get_property [get_ports $port] slew_max_rise] [get_property [get_ports $port] slew_max_fall]]
+    if {$port_slew > $worst_slew} { set worst_slew $port_slew; set worst_pin $port }
 
-    puts "RESULT corner $corner"
-    puts "RESULT parasitics $parasitics"
-    puts "RESULT pins [llength $times]"
-    puts "RESULT nets [llength $nets]"
-    puts "RESULT min [lindex $times 0 0] [lindex $times 0 1]"
-    puts "RESULT max [lindex $times end 0] [lindex $times end 1]"
-    puts "RESULT mean [expr {$total / [llength $times]}]"
-    puts "RESULT slew $worst_slew $worst_pin"
-    puts "RESULT sink_slew $sink_slew $sink_pin"
-    foreach entry $::derates { puts "RESULT derate $entry" }
+    puts "RESULT $port pins [llength $times]"
+    puts "RESULT $port nets [llength $nets]"
+    puts "RESULT $port min [lindex $times 0 0] [lindex $times 0 1]"
+    puts "RESULT $port max [lindex $times end 0] [lindex $times end 1]"
+    puts "RESULT $port mean [expr {$total / [llength $times]}]"
+    puts "RESULT $port slew $worst_slew $worst_pin"
+    puts "RESULT $port sink_slew $sink_slew $sink_pin"
 }
 
 # set_timing_derate -early|-late -cell_delay|-net_delay value [objects]
@@ -210,11 +222,20 @@ proc run_corners {} {
         set found [dict create derate {}]
         foreach line [split $text "\n"] {
             if {[regexp {^RESULT (\S+) (.*)$} $line -> key value]} {
-                if {$key eq "derate"} { dict lappend found derate $value } else { dict set found $key $value }
+                if {$key eq "derate"} {
+                    dict lappend found derate $value
+                } elseif {$key in $::trunk_ports} {
+                    dict set found $key [lindex $value 0] [lrange $value 1 end]
+                } else {
+                    dict set found $key $value
+                }
             }
         }
         if {[regexp -line {^CLOCK CORNER ERROR: (.*)$} $text -> message]} { fail "$role corner: $message" }
-        if {$failed || ![dict exists $found max]} { fail "$role corner did not finish, log in $log" }
+        if {$failed} { fail "$role corner did not finish, log in $log" }
+        foreach port $::trunk_ports {
+            if {![dict exists $found $port max]} { fail "$role corner gave no figures of $port, log in $log" }
+        }
         dict set results $role $found
     }
     return $results
@@ -224,20 +245,23 @@ proc judge {results} {
     set failures {}
     set lines {}
     set places {}
-    lappend lines [format "%-10s %-14s %8s %8s %8s %8s %8s %8s   %s" corner "" min max mean skew slew "at pins" "parasitics"]
+    lappend lines [format "%-6s %-10s %-14s %8s %8s %8s %8s %8s %8s   %s" clock corner "" min max mean skew slew "at pins" "parasitics"]
     foreach role $::report_roles {
         set found [dict get $results $role]
-        set minimum [lindex [dict get $found min] 0]
-        set maximum [lindex [dict get $found max] 0]
-        set mean [dict get $found mean]
-        set skew [expr {$maximum - $minimum}]
-        set slew [lindex [dict get $found slew] 0]
-        lappend lines [format "%-10s %-14s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f   %s" $role [dict get $found corner] \
-                           $minimum $maximum $mean $skew $slew [lindex [dict get $found sink_slew] 0] [dict get $found parasitics]]
-        lappend places "$role: latest [lindex [dict get $found max] 1], earliest [lindex [dict get $found min] 1], worst transition [lindex [dict get $found slew] 1]"
-        if {$maximum > $::limit_insertion_ns} { lappend failures "$role: insertion delay [format %.3f $maximum] ns at [lindex [dict get $found max] 1]" }
-        if {$skew > $::limit_skew_ns} { lappend failures "$role: skew [format %.3f $skew] ns" }
-        if {$slew > $::limit_slew_ns} { lappend failures "$role: transition [format %.3f $slew] ns at [lindex [dict get $found slew] 1]" }
+        foreach port $::trunk_ports {
+            set figures [dict get $found $port]
+            set minimum [lindex [dict get $figures min] 0]
+            set maximum [lindex [dict get $figures max] 0]
+            set mean [lindex [dict get $figures mean] 0]
+            set skew [expr {$maximum - $minimum}]
+            set slew [lindex [dict get $figures slew] 0]
+            lappend lines [format "%-6s %-10s %-14s %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f   %s" $port $role [dict get $found corner] \
+                               $minimum $maximum $mean $skew $slew [lindex [dict get $figures sink_slew] 0] [dict get $found parasitics]]
+            lappend places "$port $role: latest [lindex [dict get $figures max] 1], earliest [lindex [dict get $figures min] 1], worst transition [lindex [dict get $figures slew] 1]"
+            if {$maximum > $::limit_insertion_ns} { lappend failures "$port $role: insertion delay [format %.3f $maximum] ns at [lindex [dict get $figures max] 1]" }
+            if {$skew > $::limit_skew_ns} { lappend failures "$port $role: skew [format %.3f $skew] ns" }
+            if {$slew > $::limit_slew_ns} { lappend failures "$port $role: transition [format %.3f $slew] ns at [lindex [dict get $figures slew] 1]" }
+        }
 
         # Derates
         set seen [dict create]
@@ -276,8 +300,8 @@ lassign [judge $results] lines places failures
 
 set file [open $report_dir/clock_report.txt w]
 foreach channel [list stdout $file] {
-    puts $channel "Clock $clock_port, $database"
-    puts $channel "Insertion delay from the port to every register and macro clock pin, late, rising (ns)"
+    puts $channel "Clocks [join $trunk_ports {, }], $database"
+    puts $channel "Insertion delay from each clock port to every register and macro clock pin, late, rising (ns)"
     puts $channel ""
     foreach line $lines { puts $channel "  $line" }
     puts $channel ""
@@ -287,8 +311,10 @@ foreach channel [list stdout $file] {
     puts $channel [format "  %-34s %8.3f" "insertion delay limit" $limit_insertion_ns]
     puts $channel [format "  %-34s %8.3f" "skew limit" $limit_skew_ns]
     puts $channel [format "  %-34s %8.3f" "transition limit" $limit_slew_ns]
-    puts $channel [format "  %-34s %8s" "clock pins" [dict get $results slow pins]]
-    puts $channel [format "  %-34s %8s" "clock nets" [dict get $results slow nets]]
+    foreach port $trunk_ports {
+        puts $channel [format "  %-34s %8s" "$port clock pins" [lindex [dict get $results slow $port pins] 0]]
+        puts $channel [format "  %-34s %8s" "$port clock nets" [lindex [dict get $results slow $port nets] 0]]
+    }
     puts $channel ""
     foreach failure $failures { puts $channel "  fails: $failure" }
     puts $channel [expr {[llength $failures] ? "CLOCK FAIL" : "CLOCK PASS"}]

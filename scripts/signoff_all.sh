@@ -56,6 +56,7 @@ step trunk make trunk-report TRUNK_DB=$BUILD/final.odb
 step census make cell-census CENSUS_DB=$BUILD/final.odb
 step scan_shift make scan-shift SCAN_DB=$BUILD/final.odb
 step reset_xcheck make reset-xcheck XCHECK_DESIGN=$BUILD/final.odb
+step reset_pulse make reset-pulse PULSE_DB=$BUILD/final.odb
 
 # ---------------------------------------------------------------------------
 # Version 1.4, the counter ECO on the release's database

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# trunk_report.tcl  --  clk trunk wiring by layer, width and spacing
+# trunk_report.tcl  --  clock trunk wiring by layer, width and spacing
 # ---------------------------------------------------------------------------
 source [file join [file dirname [file normalize [info script]]] .. flow config.tcl]
 source $flow_dir/clock_trunk.tcl
@@ -395,6 +395,15 @@ foreach name $trunk_layers {
 if {[catch {clock_trunk::nets} nets]} { fail "trunk query: $nets" }
 if {[llength [clock_trunk::buffers]] == 0} { fail "no trunk buffer found: the database has no trunk" }
 
+# Trunk nets by clock
+set clock_nets [dict create $clock_port [clock_trunk::clk_nets]]
+foreach port [clock_trunk::other_ports] {
+    set port_nets [clock_trunk::tree_trunk $port]
+    if {![llength $port_nets]} { fail "no trunk below port $port: its net has no tree of buffers" }
+    dict set clock_nets $port $port_nets
+}
+foreach {port port_nets} $clock_nets { foreach net $port_nets { set clock_of([$net getName]) $port } }
+
 set reach [ord::microns_to_dbu $stub_reach_um]
 set band [dict create]
 foreach name $trunk_layers {
@@ -413,6 +422,7 @@ set held 0
 set stray_length 0
 set stray_count 0
 set totals [dict create]
+set clock_totals [dict create]
 set stack_total 0
 set stack_length 0
 set stub_length 0
@@ -468,6 +478,7 @@ foreach net $nets {
     dict for {key length} $by_layer {
         lappend parts "$key: [format %.1f [um $length]]"
         dict incr totals $key $length
+        dict incr clock_totals "$clock_of($name) $key" $length
     }
     lappend lines [format "  %-60s %-14s %s" $name $rule_name [join $parts ", "]]
 }
@@ -534,7 +545,7 @@ foreach bterm [$block getBTerms] {
 set failures [concat $rule_failures $failures]
 set file [open $report_dir/trunk_report.txt w]
 foreach channel [list stdout $file] {
-    puts $channel "Clock trunk of $clock_port, $database"
+    puts $channel "Clock trunks of [join [dict keys $clock_nets] {, }], $database"
     puts $channel "Wire length by layer and width (um) of every trunk net, vias aside"
     puts $channel "Exempt: wire inside the pads of a pin's own via stack, and macro pin stubs"
     puts $channel ""
@@ -542,7 +553,9 @@ foreach channel [list stdout $file] {
     foreach line $lines { puts $channel $line }
     puts $channel ""
     puts $channel [format "  %-34s %12d" "trunk nets" [llength $nets]]
+    dict for {port port_nets} $clock_nets { puts $channel [format "  %-34s %12d" "$port trunk nets" [llength $port_nets]] }
     dict for {key length} $totals { puts $channel [format "  %-34s %12.1f" "total on $key um" [um $length]] }
+    dict for {key length} $clock_totals { puts $channel [format "  %-34s %12.1f" "[lindex $key 0] on [lrange $key 1 end] um" [um $length]] }
     puts $channel [format "  %-34s %12d" "pin via stacks" $stack_total]
     puts $channel [format "  %-34s %12.2f" "wire inside pin stacks, um" [um $stack_length]]
     puts $channel [format "  %-34s %12.2f" "macro pin stubs, um" [um $stub_length]]

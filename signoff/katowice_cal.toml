@@ -64,6 +64,12 @@ modes  = ["func"]
 reason = "asynchronous reset pins, released through a two-flop synchronizer in each domain"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_reset_clk.reset_second"]
+modes  = ["func"]
+reason = "the clk synchronizer's output asserts the pclk side's view of the sample-domain reset and is released through a two-flop pclk synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_bridge.req_level", "u_bridge.ack_level"]
 reason = "APB request and acknowledge levels of the handshake"
@@ -106,8 +112,22 @@ command = "make reset-xcheck XCHECK_DESIGN="
 says    = "X or Z, first at"
 
 [[fault]]
+name    = "short_reset_pulse"
+patch   = "tests/faults/short_reset_pulse.patch"
+command = "make reset-pulse PULSE_DB=build/katowice_cal/final.odb"
+says    = "RESET PULSE FAIL"
+needs   = ["build/katowice_cal/final.odb"]
+
+[[fault]]
 name    = "trunk_on_met2"
 build   = "FAULT_DB=build/katowice_cal/final.odb openroad -no_init -exit tests/faults/trunk_on_met2.tcl"
+command = "make trunk-report TRUNK_DB=build/katowice_cal/final.odb"
+says    = "TRUNK FAIL"
+needs   = ["build/katowice_cal/final.odb"]
+
+[[fault]]
+name    = "pclk_trunk_on_met2"
+build   = "FAULT_DB=build/katowice_cal/final.odb FAULT_PORT=pclk openroad -no_init -exit tests/faults/trunk_on_met2.tcl"
 command = "make trunk-report TRUNK_DB=build/katowice_cal/final.odb"
 says    = "TRUNK FAIL"
 needs   = ["build/katowice_cal/final.odb"]

@@ -66,6 +66,12 @@ modes  = ["func"]
 reason = "asynchronous reset pins, released through a two-flop synchronizer in each domain"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_reset_clk.reset_second"]
+modes  = ["func"]
+reason = "the clk synchronizer's output asserts the pclk side's view of the sample-domain reset and is released through a two-flop pclk synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_bridge.req_level", "u_bridge.ack_level"]
 reason = "APB request and acknowledge levels of the handshake"

@@ -77,11 +77,19 @@ set_output_delay {*}$pclk_arrival -min 0.0  [get_ports {scan_out[8]}]
 # ---------------------------------------------------------------------------
 # Asynchronous resets
 # ---------------------------------------------------------------------------
-# rst_n asserts asynchronously into the clk and pclk reset synchronizers and
-# is released through their two stages, so only a bound on its delay is kept.
+# rst_n asserts asynchronously into the clk reset synchronizer and is
+# released through its two stages, so only a bound on its delay is kept.
 set_max_delay 13.333 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no hold relation to either clock.
+# rst_n has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
+
+# The pclk side's view of the sample-domain reset comes from the clk
+# synchronizer's output, which asserts the pclk reset synchronizer
+# asynchronously and is released through its two pclk stages.
+set sample_reset_pins [get_pins u_bridge.u_sample_reset_pclk.reset_*/RESET_B]
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk] -to $sample_reset_pins
+# The clk synchronizer's output has no hold relation to pclk.
+set_false_path -hold -from [get_clocks clk] -to $sample_reset_pins
 
 # presetn asserts asynchronously into the pclk reset synchronizer.
 set_max_delay 13.333 -ignore_clock_latency -from [get_ports presetn]

@@ -67,7 +67,8 @@ set_output_delay {*}$pclk_arrival -min 0.0  $pclk_outputs
 # ---------------------------------------------------------------------------
 # The tester drives both resets against the scan clocks, so they take the
 # shift budget of every port. In test mode rst_n also reaches the first
-# stage of the pclk hold synchronizer as data, where it is timed as such.
+# stage of the pclk hold synchronizer as data, through the bypasses of both
+# reset synchronizers, where it is timed as such.
 set_input_delay {*}$clk_arrival -max 10.0 [get_ports rst_n]
 set_input_delay {*}$clk_arrival -min 0.0  [get_ports rst_n]
 set_input_delay {*}$pclk_arrival -max 10.0 [get_ports presetn]

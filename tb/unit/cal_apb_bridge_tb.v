@@ -9,6 +9,9 @@ module cal_apb_bridge_tb;
   localparam CAL_STAGES     = 4;
   localparam TRANSFERS      = 16384;
   localparam SWEEP_POINTS   = 36;
+  localparam PULSE_POINTS   = 20;
+  localparam REPLY_LIMIT    = 400;
+  localparam RESET_LIMIT    = 32;
   localparam [11:0] ID      = 12'h000;
   localparam [11:0] TIME    = 12'h004;
   localparam [11:0] SCRATCH = 12'h008;
@@ -69,7 +72,6 @@ module cal_apb_bridge_tb;
   cal_apb_bridge dut (
     .pclk        (pclk),
     .prst_n      (prst_n),
-    .rst_n       (rst_n),
     .test_mode   (1'b0),
     .apb_psel    (psel),
     .apb_penable (penable),
@@ -136,6 +138,13 @@ module cal_apb_bridge_tb;
   integer     aborted_performed;
   integer     aborted_dropped;
   integer     first_cycle_accesses;
+  integer     reply_limit;
+  integer     clk_reset_kept;
+  integer     clk_reset_cut_ack;
+  integer     clk_reset_cut;
+  integer     clk_reset_late;
+  integer     clk_reset_hung;
+  real        reply_time;
   real        last_rst_fall;
   real        last_rst_rise;
   real        last_pclk_rise;
@@ -352,10 +361,11 @@ module cal_apb_bridge_tb;
         penable = 1'b1;
 
       cycles = 0;
-      while (presetn_falls == aborts && !done && cycles < 400) begin
+      while (presetn_falls == aborts && !done && cycles < reply_limit) begin
         @(negedge pclk);
         if (presetn_falls == aborts && pready === 1'b1) begin
           done = 1'b1;
+          reply_time = $realtime;
           error_flag = pslverr;
           data = prdata;
         end
@@ -524,6 +534,80 @@ module cal_apb_bridge_tb;
     end
   endtask
 
+  // rst_n pulse of 2 ns into a SCRATCH write, seen by the clk side only
+  task clk_reset_in_write(input real offset);
+    integer write_id;
+    integer id;
+    reg done;
+    reg error_flag;
+    reg [31:0] data;
+    reg kept;
+    real performed_edge;
+    real pclk_edge_before;
+    begin
+      expect_transfer(1'b1, SCRATCH, 1'b0, 1'b0, 32'd0);
+      expect_transfer(1'b1, 12'h104, 1'b0, 1'b0, 32'd0);
+
+      @(posedge pclk);
+      #1;
+      back_to_back = 1'b1;
+      reply_limit = RESET_LIMIT;
+      reply_time = 0.0;
+      fork
+        transfer(1'b1, SCRATCH, write_id, done, error_flag, data);
+        begin
+          #(offset);
+          pclk_edge_before = last_pclk_rise;
+          pulse(1'b0, 2.0);
+        end
+      join
+      back_to_back = 1'b0;
+      reply_limit = REPLY_LIMIT;
+
+      // The register acts at the clk edge after the monitor's negedge.
+      performed_edge = perform_time[write_id] + clk_half;
+      kept = performed[write_id] != 0 && performed_edge < last_rst_fall;
+
+      checks = checks + 1;
+      if (!done) begin
+        clk_reset_hung = clk_reset_hung + 1;
+        fail("bridge hung by a clk-side reset pulse", write_id);
+        // Only presetn frees a hung bus
+        pulse(1'b1, 2.0);
+        repeat (4) @(posedge pclk);
+      end else if (reply_time < last_rst_fall) begin
+        clk_reset_late = clk_reset_late + 1;
+      end else if (kept && pclk_edge_before < performed_edge) begin
+        // The reset clears the acknowledge level before any pclk edge
+        // samples it, so either answer is legal.
+        clk_reset_cut_ack = clk_reset_cut_ack + 1;
+      end else if (kept) begin
+        clk_reset_kept = clk_reset_kept + 1;
+        if (error_flag)
+          fail("write performed before the reset answered with pslverr", write_id);
+      end else begin
+        clk_reset_cut = clk_reset_cut + 1;
+        if (!error_flag)
+          fail("write cut by the reset answered without pslverr", write_id);
+        if (performed[write_id] != 0 && perform_time[write_id] > last_rst_fall)
+          fail("write cut by the reset performed after it", write_id);
+      end
+
+      // Registers back at reset
+      // The sample domain leaves reset at the second clk edge after rst_n
+      // rises, and the APB side sees it four pclk edges later.
+      repeat (2) @(posedge clk);
+      repeat (5) @(posedge pclk);
+      expect_transfer(1'b0, SCRATCH, 1'b0, 1'b1, 32'd0);
+      expect_transfer(1'b0, 12'h104, 1'b0, 1'b1, 32'd0);
+      transfer(1'b1, SCRATCH, id, done, error_flag, data);
+      expect_transfer(1'b0, SCRATCH, 1'b0, 1'b1, issued_data[id]);
+      checks = checks + 1;
+      if (!done || error_flag)
+        fail("write after a clk-side reset pulse refused", id);
+    end
+  endtask
+
   task run_ratio(input real pclk_period, input real clk_period);
     integer point;
     integer kind;
@@ -546,6 +630,10 @@ module cal_apb_bridge_tb;
       #(4.0 * pclk_period);
 
       register_map;
+
+      span = 4.0 * pclk_period + 5.0 * clk_period;
+      for (point = 0; point < PULSE_POINTS; point = point + 1)
+        clk_reset_in_write(0.013 + span * point / PULSE_POINTS);
 
       span = 6.0 * pclk_period + 6.0 * clk_period;
       for (kind = 0; kind < 2; kind = kind + 1) begin
@@ -590,6 +678,13 @@ module cal_apb_bridge_tb;
     aborted_performed = 0;
     aborted_dropped = 0;
     first_cycle_accesses = 0;
+    reply_limit = REPLY_LIMIT;
+    clk_reset_kept = 0;
+    clk_reset_cut_ack = 0;
+    clk_reset_cut = 0;
+    clk_reset_late = 0;
+    clk_reset_hung = 0;
+    reply_time = 0.0;
     last_rst_fall = 0.0;
     last_rst_rise = 0.0;
     last_pclk_rise = 0.0;
@@ -619,12 +714,15 @@ module cal_apb_bridge_tb;
     run_ratio(25.0, 7.07);
     run_ratio(10.0, 13.333);
 
-    checks = checks + 4;
-    if (refused_writes == 0 || stale_requests == 0 || aborted_performed == 0 || aborted_dropped == 0)
+    checks = checks + 6;
+    if (refused_writes == 0 || stale_requests == 0 || aborted_performed == 0 || aborted_dropped == 0
+        || clk_reset_kept == 0 || clk_reset_cut == 0)
       fail("a reset case was never reached", 0);
 
     $display("transfers %0d, refused writes %0d, stale requests at release %0d, presetn-aborted writes performed %0d and dropped %0d, first-cycle accesses %0d",
              serial, refused_writes, stale_requests, aborted_performed, aborted_dropped, first_cycle_accesses);
+    $display("clk-side reset pulses in a write: performed before %0d, acknowledge cut %0d, not performed %0d, after the reply %0d, hung %0d",
+             clk_reset_kept, clk_reset_cut_ack, clk_reset_cut, clk_reset_late, clk_reset_hung);
     if (errors == 0)
       $display("PASS cal_apb_bridge_tb: %0d checks", checks);
     else

@@ -2,8 +2,8 @@
 # trunk_on_met2.tcl  --  deliberate test bug: planar met2 on a trunk net
 # ---------------------------------------------------------------------------
 # Adds a 4 um met2 jog at the via stack of the first trunk driver pin in
-# FAULT_DB, the kind of short run that the routers used to leave. The trunk
-# report must fail on it.
+# FAULT_DB, the kind of short run that the routers used to leave, on the
+# trunk of FAULT_PORT if it is set. The trunk report must fail on it.
 source [file join [file dirname [file normalize [info script]]] .. .. flow config.tcl]
 source $flow_dir/clock_trunk.tcl
 set database $::env(FAULT_DB)
@@ -14,8 +14,10 @@ set met2 [$tech findLayer met2]
 set jog [ord::microns_to_dbu 4.0]
 
 # The first trunk net with a wire, and the point of its driver's pin
+set trunk [clock_trunk::nets]
+if {[info exists ::env(FAULT_PORT)]} { set trunk [clock_trunk::tree_trunk $::env(FAULT_PORT)] }
 set planted ""
-foreach net [clock_trunk::nets] {
+foreach net $trunk {
     set wire [$net getWire]
     set driver [$net getFirstOutput]
     if {$wire eq "NULL" || $driver eq "NULL"} continue

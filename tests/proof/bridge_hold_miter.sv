@@ -8,7 +8,6 @@
 module bridge_hold_miter (
   input         pclk,
   input         prst_n,
-  input         rst_n,
   input         apb_psel,
   input         apb_penable,
   input         apb_pwrite,
@@ -29,7 +28,6 @@ module bridge_hold_miter (
   cal_apb_bridge gold (
     .pclk        (pclk),
     .prst_n      (prst_n),
-    .rst_n       (rst_n),
     .test_mode   (1'b0),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
@@ -52,7 +50,6 @@ module bridge_hold_miter (
   cal_apb_bridge_mutant mutant (
     .pclk        (pclk),
     .prst_n      (prst_n),
-    .rst_n       (rst_n),
     .test_mode   (1'b0),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
