@@ -137,9 +137,55 @@ proc eco_misses {figures} {
 }
 
 
+# The router can stop on a pin without an access point (DRT-1231), on a
+# net that repair did not touch (run 020: a RESET_B pin). That net loses
+# its wire too, and the route runs again.
 proc route_in_detail {} {
-    detailed_route -output_drc $::report_dir/12_eco.drc.rpt -verbose 1
+    set command [list detailed_route -output_drc $::report_dir/12_eco.drc.rpt -verbose 1]
+    for {set attempt 1} {1} {incr attempt} {
+        set text ""
+        if {![catch {tee -variable text $command} message]} break
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {$attempt == 3 || ![llength $pins]} { error $message }
+        foreach {line name} $pins {
+            set iterm [find_iterm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no pin $name to free" }
+            set wire [[$iterm getNet] getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            stage_log "no access point at $name, its net [[$iterm getNet] getName] routed again"
+        }
+    }
     return [drt::detailed_route_num_drvs]
+}
+
+proc find_iterm {name} {
+    set block [ord::get_db_block]
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+        set split [string last / $candidate]
+        set inst [$block findInst [string range $candidate 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $candidate [expr {$split + 1}] end]]
+        if {$iterm ne "NULL"} { return $iterm }
+    }
+    return "NULL"
+}
+
+# Signal nets named by the router's markers, the trunk aside
+proc marker_nets {report} {
+    set found [dict create]
+    if {![file exists $report]} { return {} }
+    set channel [open $report r]
+    set text [read $channel]
+    close $channel
+    set block [ord::get_db_block]
+    set trunk [lmap net [clock_trunk::nets] { $net getName }]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getName] in $trunk} continue
+        dict set found [$net getName] $net
+    }
+    return [dict values $found]
 }
 
 # SRAM outputs over their capacitance limit
@@ -329,7 +375,10 @@ set latest $before
 set touched_total 0
 set round_figures {}
 set probe_cells [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] sky130_fd_sc_hd__probe_p_*]]
-if {![eco_misses $before] && !$probe_cells} {
+# Nets under markers that 11_drt left are routed anew in the first round.
+set left_markers [marker_nets $report_dir/11_drt.drc.rpt]
+step_log "[llength $left_markers] nets under 11_drt's router markers"
+if {![eco_misses $before] && !$probe_cells && ![llength $left_markers]} {
     step_log "no miss on 11_drt's extraction: 12_eco is 11_drt, no round run"
     file copy -force $build_dir/11_drt.odb $build_dir/12_eco.odb
     foreach role $repair_roles {
@@ -431,6 +480,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         if {[$net getSigType] in {POWER GROUND} || [dict exists $touched $name]} continue
         if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} { dict set touched $name $net }
     }
+    if {$round == 1} {
+        foreach net $left_markers { dict set touched [$net getName] $net }
+    }
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -468,6 +520,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         set violations [route_in_detail]
         incr antenna_rounds
         step_log "antenna round $antenna_rounds: $antennas nets before, $violations routing violations after"
+    }
+
+    # Nets under markers that the route leaves get new guides and wires.
+    set marker_rounds 0
+    while {$violations && $marker_rounds < 2} {
+        set nets [marker_nets $report_dir/12_eco.drc.rpt]
+        if {![llength $nets]} break
+        incr marker_rounds
+        global_route -start_incremental
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental -allow_congestion -congestion_iterations $grt_congestion_iterations
+        set violations [route_in_detail]
+        step_log "marker round $marker_rounds: [llength $nets] nets routed again, $violations routing violations after"
     }
 
     # Save and extract

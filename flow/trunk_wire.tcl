@@ -27,6 +27,7 @@ namespace eval trunk_wire {
     # Stacks keep their met1 pad clear of the rails and of the row's edge.
     variable row_margin_um 0.60
     variable candidates 40
+    variable macro_keep_um 3.0
 }
 
 proc trunk_wire::dbu {um} { return [ord::microns_to_dbu $um] }
@@ -183,6 +184,7 @@ proc trunk_wire::candidates {iterm step row_y pitch} {
 proc trunk_wire::box_list {box} { return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
 
 proc trunk_wire::write_problem {file nets} {
+    variable macro_keep_um
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set figures [rule_figures]
@@ -198,7 +200,7 @@ proc trunk_wire::write_problem {file nets} {
     puts $out "grid $step 0 $columns $row_y $pitch [llength $rows] [expr {$width / 2}] $gap [expr {$gap + $layer_gap}]"
 
     # Every other net's met3 and met4: the supplies' special wiring and the
-    # block's pins. Macros are blocked whole on both layers.
+    # block's pins. Macros are blocked on both layers with a margin.
     set count 0
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} continue
@@ -234,9 +236,15 @@ proc trunk_wire::write_problem {file nets} {
             }
         }
     }
+    # The pins along a macro's edges escape on met3 and met4, so the trunk
+    # keeps macro_keep_um from every edge (run 020: a feed 0.9 um from the
+    # Q capture SRAM left its csb1 pin no clean exit).
+    set keep [dbu $macro_keep_um]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
-        foreach layer {met3 met4} { puts $out "obs $layer [join [box_list [$inst getBBox]]]" }
+        lassign [box_list [$inst getBBox]] lx ly ux uy
+        set grown [list [expr {$lx - $keep}] [expr {$ly - $keep}] [expr {$ux + $keep}] [expr {$uy + $keep}]]
+        foreach layer {met3 met4} { puts $out "obs $layer [join $grown]" }
         incr count 2
     }
     foreach obstruction [$block getObstructions] {
