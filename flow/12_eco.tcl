@@ -346,6 +346,57 @@ proc mend_slew_misses {} {
     return "[llength $macro_drivers] SRAM inputs buffered, $swapped buffers swapped for buf_4, $buffered drivers buffered"
 }
 
+# The full repair of a round: design rules, setup, hold and shift mode
+proc full_repair {} {
+    global repair_margin setup_margin_ns hold_margin_ns
+    # The gates' enable nets can need a buffer in front of the gate, which
+    # repair_design refuses at a do-not-touch pin (RSZ-3006). It leaves
+    # clock nets alone, so the gates are free while it runs, and a gate
+    # that it resizes all the same goes back to its master.
+    set gate_masters [lmap gate [clock_trunk::gates] { list $gate [$gate getMaster] }]
+    foreach pair $gate_masters { [lindex $pair 0] setDoNotTouch 0 }
+    repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+    foreach pair $gate_masters {
+        lassign $pair gate master
+        if {[$gate getMaster] ne $master} {
+            stage_log "repair_design resized [$gate getName], set back to [$master getName]"
+            $gate swapMaster $master
+        }
+    }
+    clock_trunk::protect
+    step_log "repair_design done"
+    repair_timing -setup -setup_margin $setup_margin_ns
+    step_log "setup repair done"
+    repair_timing -hold -hold_margin $hold_margin_ns
+    step_log "hold repair done"
+    reset_tree::repair 12_eco
+    step_log "shift-mode repair done"
+    step_log "slew misses: [mend_slew_misses]"
+}
+
+# SRAM inputs that the slew check reports over their limit
+proc sram_input_misses {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set found {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        set iterm [find_iterm $name]
+        if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || $name in $found} continue
+        lappend found $name
+    }
+    return [llength $found]
+}
+
+proc timing_misses {figures} {
+    set misses 0
+    foreach role $::repair_roles {
+        lassign [dict get $figures $role] setup setup_total hold hold_total
+        if {$setup < 0 || $hold < 0} { incr misses }
+    }
+    return $misses
+}
+
 set original [dict create]
 foreach inst [$block getInsts] {
     dict set original [$inst getName] [[$inst getMaster] getName]
@@ -424,29 +475,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -start_incremental
     step_log "[buffer_macro_outputs] SRAM outputs buffered"
 
-    # The gates' enable nets can need a buffer in front of the gate, which
-    # repair_design refuses at a do-not-touch pin (RSZ-3006). It leaves
-    # clock nets alone, so the gates are free while it runs, and a gate
-    # that it resizes all the same goes back to its master.
-    set gate_masters [lmap gate [clock_trunk::gates] { list $gate [$gate getMaster] }]
-    foreach pair $gate_masters { [lindex $pair 0] setDoNotTouch 0 }
-    repair_design -slew_margin $repair_margin -cap_margin $repair_margin
-    foreach pair $gate_masters {
-        lassign $pair gate master
-        if {[$gate getMaster] ne $master} {
-            stage_log "repair_design resized [$gate getName], set back to [$master getName]"
-            $gate swapMaster $master
-        }
+    # Where the only misses are SRAM inputs over the slew limit, each gets
+    # a buffer beside its pin and the round changes nothing else (run 020:
+    # repair_design's buffer in the macro gap and hold buffers at the SRAM
+    # pin row left shorts that no reroute cleared).
+    lassign [dict get $latest violations] slews caps
+    if {![timing_misses $latest] && [sram_input_misses] == $slews + $caps} {
+        step_log "[llength [buffer_macro_inputs]] SRAM inputs buffered, no other repair"
+    } else {
+        full_repair
     }
-    clock_trunk::protect
-    step_log "repair_design done"
-    repair_timing -setup -setup_margin $setup_margin_ns
-    step_log "setup repair done"
-    repair_timing -hold -hold_margin $hold_margin_ns
-    step_log "hold repair done"
-    reset_tree::repair 12_eco
-    step_log "shift-mode repair done"
-    step_log "slew misses: [mend_slew_misses]"
     set repaired [corner_slacks $repair_roles]
     step_log "after repair, estimated: [slack_text $repaired]"
 
