@@ -174,7 +174,7 @@ $(FLOW_BUILD)/12_eco.odb: $(FLOW_STAMPS)/12_eco
 	$(call flow_run,12_eco,$(OPENROAD_PNR) flow/12_eco.tcl)
 
 # 13_final writes final.odb, final.def, final.v, final.pg.v and final.gds.
-$(FLOW_STAMPS)/13_final: flow/13_final.tcl $(FLOW_COMMON) $(FLOW_BUILD)/12_eco.odb FORCE
+$(FLOW_STAMPS)/13_final: flow/13_final.tcl $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(FLOW_BUILD)/12_eco.odb FORCE
 	$(flow_stamp)
 $(FLOW_BUILD)/final.odb: $(FLOW_STAMPS)/13_final
 	$(call flow_run,13_final,$(OPENROAD_PNR) flow/13_final.tcl)

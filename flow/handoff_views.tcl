@@ -175,7 +175,8 @@ foreach bterm [$block getBTerms] {
 }
 set signal_pins [lmap name [lsort -dictionary [lmap bterm $signal_pins { $bterm getName }]] { $block findBTerm $name }]
 
-# Every signal pin has one box, at the die edge, on the layer of its edge.
+# Every signal pin has one box, at the die edge, on the layer of its edge
+# or, for a clock port, on met3.
 set pin_shapes [dict create]
 foreach bterm $signal_pins {
     set boxes {}
@@ -186,6 +187,7 @@ foreach bterm $signal_pins {
     lassign [lindex $boxes 0] layer box
     set edge [pin_edge $box]
     set expected [expr {$edge in {west east} ? $pin_layer_ew : $pin_layer_ns}]
+    if {[$bterm getName] in $trunk_ports} { set expected $clock_pin_layer }
     if {$layer ne $expected} { error "handoff: pin [$bterm getName] on the $edge edge is on $layer, not $expected" }
     dict set pin_shapes [$bterm getName] [list $layer $box $edge]
 }
