@@ -85,6 +85,29 @@ set notches [fill_trunk_notches]
 # take plain fill cells, which hold no metal but the rails, since a decap
 # cell placed after routing can end too close to a wire.
 if {[fill_count] == 0} { error "final: the routed database has no fill" }
+
+# Decap beside and2_0
+# A decap cell that abuts an and2_0 on its left breaks npc.2 (run 020:
+# three decap_12 cells), since the fill placed before routing keeps no
+# padding. Such a decap cell comes out, and plain fill takes its sites.
+set block [ord::get_db_block]
+set decaps [dict create]
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict set decaps "[$box xMax],[$box yMin]" $inst
+}
+set decaps_removed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__and2_0"} continue
+    set box [$inst getBBox]
+    set key "[$box xMin],[$box yMin]"
+    if {![dict exists $decaps $key]} continue
+    stage_log "[[dict get $decaps $key] getName] removed beside [$inst getName]"
+    odb::dbInst_destroy [dict get $decaps $key]
+    dict unset decaps $key
+    incr decaps_removed
+}
 set fill_before [fill_count]
 filler_placement [lsearch -all -inline $fill_masters *__fill_*]
 set fill_added [expr {[fill_count] - $fill_before}]
@@ -132,6 +155,7 @@ puts $report "\nFill"
 puts $report [format "  %-34s %12d" "fill and decap cells" [fill_count]]
 puts $report [format "  %-34s %12d" "fill cells added here" $fill_added]
 puts $report [format "  %-34s %12d" "trunk notches filled" $notches]
+puts $report [format "  %-34s %12d" "decap cells removed at and2_0" $decaps_removed]
 close $report
 
 save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
