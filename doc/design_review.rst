@@ -585,3 +585,52 @@ tools' messages, the extracted timing and the placement.
      - The route keeps the router's own ECO, which rips up neighbours
        (finding 51)
      - sign-off ``goals``
+   * - 54
+     - ``rst_n`` was synchronized twice, into ``clk`` at the top level and
+       into ``pclk`` in the bridge, and the two copies meet in the
+       handshake
+     - A 2 ns pulse that only the ``clk`` synchronizer sees leaves a write
+       in flight unanswered for good (bridge testbench: 47 of 100 pulses
+       on the earlier bridge hung the bus)
+     - serious
+     - The ``pclk`` side takes its view from the ``clk`` synchronizer's
+       output, so both sides see every pulse or neither does. ``rst_n``
+       must stay low for at least 2.0 ns (integration notes, section 5)
+     - bridge testbench, clk-side pulses during a write; reset pulse
+       check on the final database
+   * - 55
+     - The ``pclk`` tree was built without the trunk rule, and the trunk
+       and clock reports measured only ``clk``
+     - ``pclk`` on a single-width met2 pin, its nets routed at the
+       default width and spacing
+     - serious
+     - ``pclk`` on met3 with its root buffer at the pin; its nets to the
+       last buffer level are wired with the ``clk`` trunk under the rule,
+       and both reports measure every clock
+     - trunk report and clock report
+   * - 56
+     - An access performed just before ``rst_n`` can still end with
+       pslverr, which interface section 5 did not allow
+     - The reset clears the acknowledge before the APB side samples it
+       (bridge testbench, 6 of 100 clk-side pulses)
+     - minor
+     - Interface section 5 states the window
+     - bridge testbench
+   * - 57
+     - The scripted trunk could run along a macro edge and leave the
+       macro's pins no clean exit
+     - ``clk`` feed 0.9 um from the Q capture SRAM, 3 router markers at
+       its ``csb1`` pin after 11_drt, 10 to 11 after the ECO's reroute
+       (run 020)
+     - serious
+     - The trunk router keeps 3 um from every macro edge
+     - sign-off ``routing``
+   * - 58
+     - A full ECO round for one SRAM input slew miss puts buffers where
+       the router cannot clear them
+     - 9 to 12 shorts near the I row's north-west corner after a full
+       round or a stronger driver in place (run 020)
+     - serious
+     - Where SRAM inputs are the only misses, the round only buffers each
+       beside its pin
+     - sign-off ``routing`` and ``electrical``

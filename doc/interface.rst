@@ -46,6 +46,9 @@ scan_in          9      in   south    scan chain inputs, 0 to 7 on clk, 8 on pcl
 scan_out         9      out  south    scan chain outputs
 ===============  =====  ===  =======  ====================================================
 
+Every rule of the APB bridge holds for any ``pclk`` period of 12 ns or more,
+asynchronous to ``clk``.
+
 The table below gives the timing at the ports in the functional mode.
 In scan shift both clocks run at 40.0 ns and every port has 10.0 ns.
 
@@ -71,10 +74,11 @@ specification's capture ring rule).
 ============
 
 Every access takes a level handshake across the clock domains and ends
-with ``apb_pready`` high for one ``pclk`` cycle. An access takes about 3
-``clk`` and 4 ``pclk`` cycles. ``apb_prdata`` is zero except in the
-cycle in which ``apb_pready`` is high. A register is read or written at
-one ``clk`` edge, when the sample side performs the access.
+with ``apb_pready`` high for one ``pclk`` cycle. An access takes 8 or 9
+``pclk`` cycles at the rated clocks, from the edge that starts its setup
+phase to the edge that samples ``apb_pready`` high. ``apb_prdata`` is zero
+except in the cycle in which ``apb_pready`` is high. A register is read or
+written at one ``clk`` edge, when the sample side performs the access.
 
 ``apb_pslverr`` is high, a write has no effect and a read returns zero in
 each of these cases: an unmapped address, an address with bits [1:0] not
@@ -104,9 +108,9 @@ listed below by offset. Weights above CAL_STAGES are unmapped.
 Offset  Name           Access    Reset         Fields
 ======  =============  ========  ============  ===============================================
 0x00    CTRL           RW        0x1           [0] enable, [1] run
-0x04    STATUS         RO        0x1           [0] stopped, [1] skew at a limit, [2] Farrow busy,
-                                               [3] accumulation busy, [4] update busy,
-                                               [5] adaptation active
+0x04    STATUS         RO        0x1           [0] stopped, [1] tau at -2^16 or 2^16 - 1,
+                                               [2] Farrow busy, [3] accumulation busy,
+                                               [4] update busy, [5] adaptation active
 0x08    CONFIG         RW, stop  0x001E_5040   [8:0] ref_delay (8 to 480, reset 64),
                                                [15:12] step_shift (4 to 15, reset 5),
                                                [21:16] energy_floor (26 to 63, reset 30)
@@ -128,12 +132,20 @@ Offset  Name           Access    Reset         Fields
 ======  =============  ========  ============  ===============================================
 
 "RW, stop" registers accept a write only while the channel is stopped.
-A write of a 24- or 20-bit register takes the low bits of the write data,
-and a read returns the value sign-extended to 32 bits. A write of SKEW takes
-the low 18 bits as a signed value, which must lie within -2^16 and
-2^16 - 1.
-Reserved bits of CTRL, CONFIG and CAPS read as zero, and writes to them
-are ignored.
+A write of a 24- or 20-bit register takes the low bits of the write data.
+A write of SKEW takes the low 18 bits as a signed value, which must lie
+within -2^16 and 2^16 - 1. A read of these registers returns the value
+sign-extended to 32 bits. Apart from this sign extension, unlisted bits of
+every register read as zero, and writes to them are ignored.
+
+A reference captured at clk edge n is counted at edge n + 2 in DROP_FILL or
+DROP_BUSY, and in ACCEPT_COUNT or DROP_GAP at edge n + 38, n + 45 or n + 46
+at CAL_STAGES 3, 4 or 5. A read includes the references counted at earlier
+edges.
+
+The exact cycles in which STATUS bits [2] to [4] are high are not
+specified. After a write clears run, the channel reads stopped within 96
+clk cycles at CAL_STAGES 4, 80 at CAL_STAGES 3 and 107 at CAL_STAGES 5.
 
 5 Requests that meet
 ====================
@@ -148,25 +160,37 @@ APB write against a commit               Never meet. A parameter write is refuse
                                          the channel is stopped, and a stopped channel never commits.
 Stopping adaptation during an update     The pending step is discarded and no commit follows. The
                                          channel reads stopped once all three units are idle, and a
-                                         weight write is then accepted and reads back.
+                                         weight write is then accepted and reads back. A write that
+                                         clears run at the clk edge of a commit leaves that commit in
+                                         place.
 APB read during a commit                 The read returns either the whole old or the whole new value
                                          of that register, as the register stands at the clk edge of
                                          the access. Two registers read one after the other can come
                                          from different sets.
-rst_n during an access                   If the sample side had performed the access before rst_n
-                                         asserted, it completes normally and a read returns the value
-                                         from before the reset. Otherwise it completes with pslverr, a
-                                         write is discarded and a read returns zero. Either way every
-                                         register holds its reset value afterwards, because the reset
-                                         clears it. An access that starts while rst_n is low, or
-                                         within the first pclk cycle of one in progress, always errs.
-First access after rst_n ends            The APB side sees the sample domain's reset through four pclk
-                                         flops, so an access whose access phase begins within four
-                                         pclk edges of rst_n rising is refused with pslverr and has no
-                                         effect. From the fifth edge on, accesses are performed.
-presetn during an access                 The access is abandoned on the APB side. If the sample side
-                                         had already taken it, a write stands. The first access after
-                                         presetn ends is performed normally.
+rst_n during an access                   If the APB side had sampled the sample side's acknowledge
+                                         before the reset reached it, the access completes normally
+                                         and a read returns the value from before the reset.
+                                         Otherwise it completes with pslverr and a read returns zero.
+                                         This includes an access that the sample side performed less
+                                         than one pclk cycle before rst_n asserted, because the reset
+                                         clears the acknowledge. Either way every register holds its
+                                         reset value afterwards, because the reset clears it. An
+                                         access that starts while rst_n is low, or within the first
+                                         pclk cycle of one in progress, always errs.
+First access after a reset               After presetn rises, no access is taken before the fifth
+                                         pclk edge, and apb_pready stays low until then. An access is
+                                         refused with pslverr and has no effect when the pclk edge
+                                         that takes it is one of the first four pclk edges after the
+                                         second clk edge after rst_n rises. That edge is the first
+                                         that samples its access phase (apb_psel and apb_penable
+                                         high) after the handshake of the previous access has ended,
+                                         and never earlier than the fifth after presetn rises.
+                                         Otherwise the access is performed. Each count can be one edge
+                                         longer where a release falls in a synchronizer's setup
+                                         window.
+presetn during an access                 The access is abandoned on the APB side. The sample side can
+                                         still take the request up to the second clk edge after
+                                         presetn asserts, and a write taken by then stands.
 Reference while the Farrow unit is busy  Dropped and counted as BUSY. The reference in progress is
                                          not disturbed.
 Reference and commit in one cycle        A reference captured 1,000 cycles or more after the batch's

@@ -42,6 +42,9 @@ Accumulated words per reference        N(N+1)/2 + N (44 at N = 8)
 Macros per channel                     one 512x32, two 256x32
 =====================================  ==================================
 
+The ``pclk`` periods at which the APB bridge works are given in the
+interface description (Katowice-CAL interface, section 1).
+
 2 Data formats
 ==============
 
@@ -156,8 +159,8 @@ Cause  Rule
 =====  ======================================================================
 FILL   fewer than D + 8 samples have been written since the last rst_n or the
        last time the channel was enabled
-BUSY   a reference was taken less than 64 cycles earlier (the Farrow unit
-       holds each taken reference for a 64-cycle slot)
+BUSY   a reference that started a slot was taken less than 64 cycles
+       earlier
 GAP    any of the 8 window words has valid low
 =====  ======================================================================
 
@@ -280,7 +283,7 @@ the programmed step shift (``step_shift``, 4 to 15).
 was nearly silent in the batch from taking a large step on noise. With a
 floor of at least 26 and a step shift of at least 4, the shift is never
 negative. Clamping is to the parameter's own range, and the skew is
-clamped to -2^16 and 2^16 - 1, which sets the skew status flag.
+clamped to -2^16 and 2^16 - 1, which STATUS[1] then shows.
 
 4.6 Run, stop and restart
 -------------------------
@@ -307,7 +310,7 @@ time leaves a margin and makes the commit cycle independent of traffic on
 the SRAM ports. Because references arrive every 64 cycles, a commit at
 1,000 cycles falls 40 cycles after one reference and 24 cycles before the
 next. The commit increments ``UPDATE_COUNT`` and loads ``UPDATE_TIME``
-with the ``TIME`` value of the commit.
+with the value that ``TIME`` holds after the commit edge.
 
 5 Clocks and resets
 ===================
@@ -326,7 +329,10 @@ rst_n       Clears the sample domain: pipelines, counters, parameters to their r
             values, ``run`` clear, ``enable`` set, ``TIME`` zero. The ``adc_*`` and
             ``ref_*`` inputs are ignored and ``out_*_valid`` is low. An APB access
             pending or started during it completes with ``apb_pslverr`` high, a write
-            is discarded and a read returns zero.
+            is discarded and a read returns zero. The sample domain acts first at the
+            third ``clk`` edge after ``rst_n`` rises, or the fourth where the release
+            falls in the synchronizer's setup window. That edge captures the first
+            raw code and reference, and a ``TIME`` read performed at it returns 0.
 presetn     Clears the APB side of the bridge. ``apb_pready`` is low and no access is
             taken. A request that the sample side had taken before completes there
             and its write stands. The sample domain and the channels run on.
@@ -377,13 +383,21 @@ Only the request and acknowledge levels are reset. The held registers have
 no reset, so a reset on one side never changes a word that the other side
 is sampling. The ``pclk`` copy of the acknowledge resets to 1, so after
 ``presetn`` no request starts until a low acknowledge has been
-synchronized. The ``pclk`` side sees ``rst_n`` through a reset synchronizer
-of its own, which asserts asynchronously so that no pulse is missed, and
-then through two more ``pclk`` flops, so that the asynchronous assertion
-never reaches the bridge state within its setup window. After its own
-reset the sample side takes no request until it has seen the request level
-low. Every crossing path and both asynchronous reset inputs carry a
-``set_max_delay`` of 13.333 ns.
+synchronized. ``rst_n`` is synchronized once, into ``clk``. The ``pclk``
+side takes its view of the sample-domain reset from that synchronizer's
+output (``rst_sync_n``) through a reset synchronizer of its own, which
+asserts asynchronously, and then through two more ``pclk`` flops, so that
+the asynchronous assertion never reaches the bridge state within its setup
+window. Both sides therefore see every ``rst_n`` pulse or neither does. A
+pulse that resets the ``clk`` synchronizer holds ``rst_sync_n`` low for at
+least one ``clk`` period, far above the pulse width of the ``pclk``
+synchronizer's reset pins. After its own reset the sample side takes no
+request until it has seen the request level low. Every crossing path, both
+asynchronous reset inputs and ``rst_sync_n`` into the ``pclk`` domain carry
+a ``set_max_delay`` of 13.333 ns.
+
+``presetn`` is synchronized once, into ``pclk``, and has no copy in the
+sample domain. No other asynchronous reset is synchronized twice.
 
 6 Calibration performance
 =========================
@@ -426,6 +440,21 @@ output LSB). With a floor of 26 the gain wanders by 7,870 (12%), so the
 default stays at 30. The skew adapts only while its regressor energy
 R(i,i) reaches 2^30, that is for a strong input with enough high-frequency
 content. This is a limit of the design.
+
+The calibration improves the output only while the skew adapts and the
+input's strong content lies below about 0.14 fs. While the skew regressor
+stays under 2^energy_floor, tau holds and the other parameters fit the
+reference at the wrong instant. Above about 0.14 fs, the interpolator's
+loss at a fractional skew biases the weights. Either can leave the output
+worse than with the reset values. These bounds come from the model's runs
+of 300 batches at a step shift of 4 and a floor of 26 (``make
+model-bounds``), on a converter whose output error at the reset values is
+13.7 LSB rms (stage-1 DAC error 0.5%, stage-1 gain error -0.3%, stage-2
+errors 0.1%, offset 3 output LSB) and whose skew is 0.2 to 0.5 samples,
+with tones at 0.013 fs and at 0.75 and 1.0 times the top frequency. The
+worst skew fraction is one half. At a skew of 0.2 samples the bound rises
+to about 0.155 fs. With the skew held by the default floor of 30, the
+output is worse than at the reset values from 0.08 fs up.
 
 7 Floorplan
 ===========
@@ -555,29 +584,42 @@ routing                    0.15 ns
 skew, against 0.6 ns       0.45 ns
 =========================  ========
 
-On the extracted release database (run 016) the clock pins lie between
-2.869 and 3.248 ns at the slow corner, inside the 3.30 ns budget, with a
-skew of 0.379 ns against the 0.45 ns budget. The worst clock net
-transition is 0.448 ns, on the feed into the root, against 0.5 ns.
+On the extracted release 1.3.1 database (run 020) the stages measure
+0.99 ns from the port to the root, 0.66 to 0.73 ns for the H-tree, 0.48
+to 0.83 ns for the node and leaf pair, 0.35 to 0.43 ns for the gate and
+0.23 to 0.33 ns for the tap (``scripts/clock_stages.tcl``). The clock pins
+lie between 2.896 and 3.286 ns at the slow corner, inside the 3.30 ns
+budget, with a skew of 0.390 ns against the 0.45 ns budget. The worst
+clock net transition is 0.401 ns, against 0.5 ns. The table above is
+release 1.3's (run 016), on whose stages the budget was set.
 
 The trunk is every net from the ``clk`` port to the taps' inputs: the
 port net, the nets that the trunk's inverters drive and the gate clones'
-outputs, 772 nets in all. It is wired by script after the tree, not by
-the routers (stage 9_trunk). Every pin gets a via stack straight from its
+outputs, 739 nets in run 020. It is wired by script after the tree, not
+by the routers (stage 9_trunk). Every pin gets a via stack straight from its
 li1 or met1 shape to met3. The nets run on one met3 track along the
 middle of each cell row and on met4 up and down a column, both 0.6 um
 wide, 0.9 um from any other trunk net and 0.6 um from any other shape.
 The row middle lies 1.36 um from each rail, so a met3 wire passes under a
 met4 strap clear of the grid's via pads on the rails. A load's met3 that
 meets its driver only through met4 is at most 25 um long, which keeps
-every gate under the antenna ratio. Through global routing, detailed
+every gate under the antenna ratio. The trunk keeps 3 um from every macro
+edge, so that the macros' pins can escape on met3 and met4. Through global routing, detailed
 routing and the ECO the trunk is held as special wiring grown by the
 layer's spacing, so that the routers keep the rule's spacing from it;
 every saved routed database holds it as ordinary wire. Repair ahead of
 detailed routing sees each trunk net's wire capacitance as a load on the
 net.
 
-``pclk`` has its own small tree near the north edge.
+``pclk`` enters on met3 at the north edge, above the channel I macro row.
+The tree builder builds its tree of one root and eight leaf buffers
+(clkbuf_16) for the bridge's 91 registers, and the root is then moved to
+the pin, as ``clk``'s feed inverter stands at its own, because a port has
+no diffusion to drain the charge of a long run. The ``pclk`` trunk is the
+port net and the root's net to the leaf buffers' inputs. It is wired, held
+and released with the ``clk`` trunk under the same rule, and its buffers
+are fixed and kept from repair like the ``clk`` trunk's. The trunk report
+and the clock report measure both clocks.
 
 8.2 Scan
 --------
@@ -676,8 +718,9 @@ Cells are counted as in the flow's stage reports. Tie cells, clock gates
 and every buffer that the flow inserts are counted, and well taps, SRAM
 macros, fill and decap are not. The synthesized counts include the six
 macros, so synthesis at CAL_STAGES = 4 gives 56,647 standard cells.
-Release 1.3 (run 016, rebuilt identically by run 017) holds 60,271 cells
-after detailed placement and 65,748 in the final database.
+Release 1.3.1 (run 020) holds 60,164 cells after detailed placement and
+65,528 in the final database. Release 1.3 (run 016, rebuilt identically by
+run 017) held 60,271 and 65,748, and the breakdown below is run 016's.
 
 The placed counts of run 002 and run 016 are compared below by the parts
 of the stage report.

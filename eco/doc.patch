@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -78,10 +78,11 @@
+@@ -82,10 +82,11 @@
  
  ``apb_pslverr`` is high, a write has no effect and a read returns zero in
  each of these cases: an unmapped address, an address with bits [1:0] not
@@ -16,7 +16,7 @@
  
  4 Register map
  ==============
-@@ -100,32 +101,33 @@
+@@ -104,32 +105,33 @@
  Channel I is at 0x100 and channel Q at 0x200. The channel registers are
  listed below by offset. Weights above CAL_STAGES are unmapped.
  
@@ -24,9 +24,9 @@
 -Offset  Name           Access    Reset         Fields
 -======  =============  ========  ============  ===============================================
 -0x00    CTRL           RW        0x1           [0] enable, [1] run
--0x04    STATUS         RO        0x1           [0] stopped, [1] skew at a limit, [2] Farrow busy,
--                                               [3] accumulation busy, [4] update busy,
--                                               [5] adaptation active
+-0x04    STATUS         RO        0x1           [0] stopped, [1] tau at -2^16 or 2^16 - 1,
+-                                               [2] Farrow busy, [3] accumulation busy,
+-                                               [4] update busy, [5] adaptation active
 -0x08    CONFIG         RW, stop  0x001E_5040   [8:0] ref_delay (8 to 480, reset 64),
 -                                               [15:12] step_shift (4 to 15, reset 5),
 -                                               [21:16] energy_floor (26 to 63, reset 30)
@@ -50,9 +50,9 @@
 +Offset  Name           Access            Reset         Fields
 +======  =============  ================  ============  ===============================================
 +0x00    CTRL           RW                0x1           [0] enable, [1] run
-+0x04    STATUS         RO                0x1           [0] stopped, [1] skew at a limit, [2] Farrow busy,
-+                                                       [3] accumulation busy, [4] update busy,
-+                                                       [5] adaptation active
++0x04    STATUS         RO                0x1           [0] stopped, [1] tau at -2^16 or 2^16 - 1,
++                                                       [2] Farrow busy, [3] accumulation busy,
++                                                       [4] update busy, [5] adaptation active
 +0x08    CONFIG         RW, stop          0x001E_5040   [8:0] ref_delay (8 to 480, reset 64),
 +                                                       [15:12] step_shift (4 to 15, reset 5),
 +                                                       [21:16] energy_floor (26 to 63, reset 30)
@@ -75,10 +75,10 @@
 +======  =============  ================  ============  ===============================================
  
  "RW, stop" registers accept a write only while the channel is stopped.
- A write of a 24- or 20-bit register takes the low bits of the write data,
-@@ -135,6 +137,25 @@
- Reserved bits of CTRL, CONFIG and CAPS read as zero, and writes to them
- are ignored.
+ A write of a 24- or 20-bit register takes the low bits of the write data.
+@@ -147,6 +149,26 @@
+ specified. After a write clears run, the channel reads stopped within 96
+ clk cycles at CAL_STAGES 4, 80 at CAL_STAGES 3 and 107 at CAL_STAGES 5.
  
 +CLIP_COUNT counts the valid corrected samples that stage 7 of the
 +correction pipeline clipped, whose value before saturation lay outside
@@ -88,7 +88,8 @@
 +arrives while the channel is disabled, one flushed by a disable and one
 +cleared by ``rst_n`` are not. The count saturates at 0xFFFF, and bits
 +[31:16] read as zero. A write of any value clears it in every state of the
-+channel, running or stopped, and is never refused. ``rst_n`` clears it too.
++channel, running or stopped, and is refused only while the sample domain is
++in reset (section 3). ``rst_n`` clears it too.
 +
 +A clipped sample is counted at the ``clk`` edge two edges before the edge
 +that drives it on ``out_*``, so a sample that appears at edge E + 2 is in
@@ -102,10 +103,10 @@
  5 Requests that meet
  ====================
  
-@@ -167,6 +188,8 @@
- presetn during an access                 The access is abandoned on the APB side. If the sample side
-                                          had already taken it, a write stands. The first access after
-                                          presetn ends is performed normally.
+@@ -188,6 +210,8 @@
+ presetn during an access                 The access is abandoned on the APB side. The sample side can
+                                          still take the request up to the second clk edge after
+                                          presetn asserts, and a write taken by then stands.
 +Count and CLIP_COUNT write in one cycle  The write wins. CLIP_COUNT holds zero after that clk edge,
 +                                         and the sample counted at it is lost.
  Reference while the Farrow unit is busy  Dropped and counted as BUSY. The reference in progress is
@@ -113,7 +114,7 @@
  Reference and commit in one cycle        A reference captured 1,000 cycles or more after the batch's
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -753,7 +753,9 @@
+@@ -772,7 +772,9 @@
  5. The self-checking bench (``tb/katowice_cal_tb.sv``) compares every
  corrected sample with its own implementation of section 2.3, under the
  parameter set that section 4.7 selects, and every committed parameter set
@@ -124,7 +125,7 @@
  
  ==================  ==================================================================
  Run                 Checks
-@@ -762,28 +764,39 @@
+@@ -781,28 +783,39 @@
                      three commits; the throughput, update interval and latency figures
  ``reset_sample``    rst_n alone across an access at many phases, short pulses, the
                      outputs changing only at clock edges, the first access after the

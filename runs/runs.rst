@@ -256,3 +256,15 @@ report of the run. A dash marks a figure that the run did not record.
      - 506,676
      - 48.35%
      - 019_release_1_4.rst
+   * - 020
+     - a2e3176 to 9853d48 (release 1.3.1: reset mend, pclk trunk under the trunk rule, trunk 3 um from macros, SRAM-input ECO round, trunk notches filled)
+     - sign-off: SIGNOFF FAIL (drc: 3 npc.2 markers at decap cells beside and2_0); not signed off
+     - +0.013
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 65,528
+     - 502,770
+     - 48.25%
+     - 020_release_1_3_1.rst

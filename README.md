@@ -12,59 +12,64 @@ weights, back-end gain, offset, cubic term and timing skew. Configuration
 and status use a 32-bit APB slave on its own 40 MHz clock. The block is
 one flat level on sky130hd with six SRAM macros.
 
-![Routed design, run 016](runs/figures/routed.png)
+![Routed design, run 020](runs/figures/routed.png)
 
-The picture shows the routed design of run 016, from which release 1.3
+The picture shows the routed design of run 020, from which release 1.3.1
 is taken: the channel Q macro row in the south, the channel I row in the
 north, and the logic of both channels in the centre band between them,
 with the APB pins on the north edge and the ADC inputs on the west.
 
 ## Targets and results
 
-Release 1.3 is run 016 (record in `runs/016_release_1_3.rst`). `make
-signoff` built it in a fresh clone: the stages to the clock tree from an
-empty build folder at commit 4c78cbc (run 015), the trunk's wiring and
-everything after it at 7f868e7 on the same build. With its views, figures
-and pending list committed at 5e80d70, `make signoff` ran again on the
-same build and gave the verdict
+Release 1.3.1 is run 020 (record in `runs/020_release_1_3_1.rst`). It
+mends the reset scheme of release 1.3 and wires the `pclk` trunk under the
+trunk rule (section below). The flow built it from an empty build folder,
+in steps at the commits that changed its later stages (a2e3176 to 9853d48,
+record section 3), and `signoff run signoff/katowice_cal.toml --record` on
+that build gave
 
-    SIGNOFF PASS katowice_cal: 32 passed; not applicable: frozen, levels
+    SIGNOFF FAIL katowice_cal (not signed off): 30 passed; failed: drc; not applicable: frozen, levels, record
 
-The design is **signed off** at the specification's targets: every check of the `signoff` command passes, and so do the own trunk, clock, floorplan, scan shift and reset X checks. Timing into and out of the SRAMs is an estimate, because their
+The design is **not signed off**. The kit's DRC deck finds three npc.2
+markers, each where a decap cell placed before routing abuts an and2_0.
+The final stage removes such decap cells since commit a53faee, whose
+build and sign-off are not part of these figures. Every other check of
+the `signoff` command passes, and so do the own trunk, clock, floorplan,
+scan shift, reset X and reset pulse checks. Timing into and out of the SRAMs is an estimate, because their
 Liberty views are typical only and their address and mask tables end at
 0.04 ns of input slew (`doc/plan.rst` section 9).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Corrected samples per cycle, per channel | at least 1.0 | 1.0 | run 016, bench `workload` |
-| Weight update interval | at most 4,096 cycles | 4,096 | run 016, bench `workload` |
-| Latency, raw code to corrected output | at most 11 cycles | 10 | run 016, bench `workload` |
-| Setup, func and shift, every corner, ss with aging and OCV | slack at least 0 | +0.047 ns at ss | run 016, sign-off |
-| Hold, func and shift, every corner | slack at least 0 | +0.078 ns | run 016, sign-off |
-| Shift mode, recovery and removal | slack at least 0 | met | run 016, sign-off |
-| Clock insertion delay, slow corner | at most 3.5 ns | 2.869 to 3.248 ns | run 016, own clock report |
-| Clock skew | at most 0.6 ns | 0.379 ns (ss), 0.210 ns (tt), 0.144 ns (ff) | run 016, own clock report |
-| Clock net transition, slow corner | at most 0.5 ns | 0.448 ns | run 016, own clock report |
-| Clock-pin slew at typical | at most 150 ps (sign-off) | 93 ps (114 ps in sign-off) | run 016, own clock report and sign-off `clocks` |
-| Transition and capacitance, data | at most 1.0 ns | met | run 016, sign-off |
-| SRAM address and mask slew (plan section 9) | at most 0.25 ns | met, no pin over | run 016, flow's extraction (ECO report) |
-| Static IR drop per rail | at most 3% | 0.060% (vccd1), 0.051% (vssd1) | run 016, sign-off |
-| Trunk on met3/met4 at double width and double spacing | all | 33,000 um met3, 27,162 um met4, none off the rule, no other shape within 0.6 um | run 016, trunk report |
-| DRC, LVS, router markers | none | none | run 016, sign-off |
-| Power at the workload | | 84.89 mW | run 016, sign-off |
-| Utilization | 46% at freeze | 48.26% final | run 016 |
-| RTL coverage, lines / branches | 90% / 90% | 99.7% / 98.1% | run 016, sign-off |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | run 016, sign-off |
+| Corrected samples per cycle, per channel | at least 1.0 | 1.0 | run 020, bench `workload` |
+| Weight update interval | at most 4,096 cycles | 4,096 | run 020, bench `workload` |
+| Latency, raw code to corrected output | at most 11 cycles | 10 | run 020, bench `workload` |
+| Setup, func and shift, every corner, ss with aging and OCV | slack at least 0 | +0.013 ns func, +1.229 ns shift, at ss | run 020, sign-off |
+| Hold, func and shift, every corner | slack at least 0 | +0.017 ns at ff | run 020, sign-off |
+| Shift mode, recovery and removal | slack at least 0 | met | run 020, sign-off |
+| Clock insertion delay, slow corner | at most 3.5 ns | `clk` 2.896 to 3.286 ns, `pclk` 1.042 to 1.091 ns | run 020, own clock report |
+| Clock skew | at most 0.6 ns | `clk` 0.390 ns (ss), 0.219 ns (tt), 0.148 ns (ff); `pclk` 0.049, 0.033, 0.024 ns | run 020, own clock report |
+| Clock net transition, slow corner | at most 0.5 ns | 0.401 ns (`clk`), 0.415 ns (`pclk`) | run 020, own clock report |
+| Clock-pin slew at typical | at most 150 ps (sign-off) | 82 ps `clk`, 108 ps `pclk` (108 ps in sign-off) | run 020, own clock report and sign-off `clocks` |
+| Transition and capacitance, data | at most 1.0 ns | met | run 020, sign-off |
+| SRAM address and mask slew (plan section 9) | at most 0.25 ns | met, no pin over | run 020, flow's extraction (ECO report) and sign-off |
+| Static IR drop per rail | at most 3% | 0.060% (vccd1), 0.051% (vssd1) | run 020, sign-off |
+| Trunk on met3/met4 at double width and double spacing, every clock | all | `clk` 31,212 um met3 and 27,499 um met4, `pclk` 502 um and 582 um, none off the rule, no other shape within 0.6 um | run 020, trunk report |
+| Shortest `rst_n` low time | 2.0 ns stated | 0.668 ns needed | run 020, own reset pulse check |
+| DRC, LVS, router markers | none | DRC: 3 npc.2 markers; LVS and routing clean | run 020, sign-off |
+| Power at the workload | | 85.03 mW | run 020, sign-off |
+| Utilization | 46% at freeze | 48.25% final | run 020, sign-off |
+| RTL coverage, lines / branches | 90% / 90% | 99.7% / 98.1% | run 020, sign-off |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | run 020, sign-off |
 
-The figures in `runs/signoff.csv` are run 016's (`--record` in the first
-run; the second run's `record` check compared them).
+The figures in `runs/signoff.csv` are run 020's (`--record`).
 
 ## What is closed and what is open
 
-The RTL is frozen at commit 3810fc6, with a core of 2,415.46 x 1,610.24 um
-and a die of 2,439.38 x 1,632.00 um at 46% utilization (`doc/plan.rst`
-section 7.1). After the freeze an RTL change needs a reason from a report,
-a review or a failing test.
+The RTL was frozen at commit 3810fc6 and changed once since, at a2e3176,
+for the reset mend (review finding 54, from a failing testbench case).
+The core is 2,415.46 x 1,610.24 um and the die 2,439.38 x 1,632.00 um at
+46% utilization (`doc/plan.rst` section 7.1).
 
 Closed: the specification, the review table, the bit-exact model, the
 full RTL at CAL_STAGES = 4, the self-checking bench, the constraints for
@@ -73,53 +78,61 @@ clock tree by region with gate clones (`doc/plan.rst` section 8.1), the
 scripted reset trees (section 8.3), repair in both modes, wire estimates
 calibrated against extraction (`runs/005_calibrated_rc.rst`), the ECO in
 the main chain on the flow's own extraction, and the hand-off views
-(`make handoff`, `doc/integration.rst`, `views/`). The clk trunk is wired
-by script on met3 and met4 (stage 9_trunk, plan section 8.1) and held
-through every route, the ECO's included (`runs/014_scripted_trunk_flow.rst`
-to `runs/016_release_1_3.rst`). The trunk report measures the trunk's
-layers, width and double spacing and passes. Two mutants survive in
-sign-off, and each is proved to change no port of its unit: mutant 14 of
-the APB bridge (`make proof-bridge`, in CI) and mutant 92 of the Farrow
-unit (`make proof-farrow`), `doc/plan.rst` section 11.2.
+(`make handoff`, `doc/integration.rst`, `views/`). The trunks of both
+clocks are wired by script on met3 and met4 (stage 9_trunk, plan section
+8.1) and held through every route, the ECO's included. The trunk report
+measures the layers, width and double spacing of both and passes, and the
+clock report measures both trees. Two mutants survive in sign-off, and
+each is proved to change no port of its unit: the hold flag mutant of the
+APB bridge (`make proof-bridge`, in CI) and mutant 92 of the Farrow unit
+(`make proof-farrow`), `doc/plan.rst` section 11.2.
 
-`signoff run signoff/katowice_cal.toml --release` then ran on the same
-build and passed with the same verdict (`runs/016_release_1_3.rst`).
+Reset mend: `rst_n` is synchronized once, into `clk`, and the `pclk` side
+of the bridge takes its view from that synchronizer's output, so a short
+pulse resets both sides or neither (plan section 5.3). The bridge
+testbench puts 2 ns pulses that only the `clk` synchronizer sees into
+writes in flight: none hangs the bus, where 47 of 100 did on release 1.3's
+bridge. `rst_n` must stay low for at least 2.0 ns (`doc/integration.rst`
+section 5), which the own reset pulse check (`make reset-pulse`) holds
+against the synchronizer's reset pins: they need 0.668 ns (run 020).
 
-Run 017 (`runs/017_clean_rebuild.rst`) then built the release commit
-b456fc5 once from an empty build folder with `make signoff
-SIGNOFF_ARGS=--record` (114 minutes on 15 cores): SIGNOFF PASS, every
-own check passing, every stage database, report and view equal to run
-016's byte for byte (the GDS and SPEF apart from their dates), and
-`runs/signoff.csv` written unchanged. A second `make signoff` and
-`--release` on that build passed with the verdict above.
+`pclk` trunk: `pclk` enters on met3 at the north edge, its root buffer
+stands at the pin, and its nets to the leaf buffers are wired, held and
+released with the `clk` trunk: 502.4 um of met3 and 582.1 um of met4 at 0.6 um, inside the trunk report's pass (run 020).
 
-Open: the design exceeds the planned size (65,748 final cells against
+`--release` was not run, since the verdict is not SIGNOFF PASS.
+
+Open: the design exceeds the planned size (65,528 final cells against
 37,000, `doc/plan.rst` section 10), which stays in the pending list.
-Version 1.4 (below) is not signed off: its sign-off is OPEN on one
-pending item.
+The DRC miss stands in the pending list (`drc`).
+
+Release 1.3 (run 016, rebuilt identically from an empty folder by run 017)
+was signed off with SIGNOFF PASS before these changes. Its records stay in
+`runs/`.
 
 ## Version 1.4
 
 Version 1.4 adds CLIP_COUNT (offset 0x24 of each channel), a count of the
 valid corrected samples that stage 7 clipped, as a functional ECO on
-release 1.3's final database (`doc/plan.rst` section 12, review findings
-40 to 46). Release 1.3 lacks the register and stays the released design.
-Its RTL and flow scripts are unchanged, and the targets above still build
-it.
+the release's final database (`doc/plan.rst` section 12, review findings
+40 to 46). The released design lacks the register. `make eco-build`
+starts from the final database that the targets above build, which is
+now release 1.3.1's, and the patches apply to the mended RTL.
 
 The RTL, model, case generator, bench and document changes are patches in
 `eco/`. `make eco-copy` applies them to a copy in `build/v1_4`, and `make
 eco-bench` (in CI) runs the patched bench: 12 of 12 runs pass. `make
 eco-build` maps the RTL difference at the release's registers (212 cells),
-writes it into release 1.3's final database without moving a cell of the
-release (stage 14_clip), extracts and repairs new cells only
+writes it into the release's final database without moving a cell of
+the release (stage 14_clip), extracts and repairs new cells only
 (15_clip_eco), and writes the final database and GDS (16_clip_final) in
 `build/katowice_cal_1_4`. `make eco-handoff` writes its hand-off views.
 The ECO's sign-off configuration is `signoff/katowice_cal_1_4.toml`, and
 `make signoff` builds and checks the ECO after the release.
 
-Version 1.4 is **not signed off**, and release 1.3 stays the released
-design. Run 019 (`runs/019_release_1_4.rst`) built the ECO at commit
+Version 1.4 is **not signed off**. The ECO has not been built or signed
+off on release 1.3.1's database: every figure below is from release 1.3's
+database, before the reset mend and the `pclk` trunk. Run 019 (`runs/019_release_1_4.rst`) built the ECO at commit
 26e30c9 on release 1.3's final database with `make eco-build`. It placed
 the 212 cells and 17 buffers for far input loads without moving,
 removing or resizing a cell of the release, kept the tap and reset leaf
@@ -168,7 +181,7 @@ sky130 SRAM macros under `$PDK_ROOT`.
 | `make` | the flow to the final GDS |
 | `make signoff` | rebuild to GDS, then the signoff command and the own checks (hours, outside CI) |
 | `make synth`, `floorplan`, `taps`, `pdn`, `scan`, `gplace`, `dplace`, `stitch`, `cts`, `trunk`, `grt`, `route`, `eco`, `final`, `gds` | one stage with what it needs |
-| `make scan-shift`, `reset-xcheck`, `clock-report`, `trunk-report` | the own checks on a database |
+| `make scan-shift`, `reset-xcheck`, `reset-pulse`, `clock-report`, `trunk-report` | the own checks on a database |
 | `make cell-census` | the final cells by function, with count and area |
 | `make handoff` | the views for the top level (GDS, abstract, timing models, netlists, parasitics, constraints, grade set-up), each read back |
 | `make handoff-views` | `make handoff`, then the abstract and timing models copied to `views/` for committing |
@@ -177,6 +190,7 @@ sky130 SRAM macros under `$PDK_ROOT`.
 | `make unit` | the unit benches of the shared blocks |
 | `make cases` | regenerate the bench's cases from the model |
 | `make model-long` | the model's convergence runs (minutes) |
+| `make model-bounds` | the skew and tone frequencies at which calibration leaves the output worse than at reset (minutes) |
 | `make paths` | worst setup slack by path class |
 | `make eco-copy`, `eco-bench` | the sources patched for version 1.4 in `build/v1_4`, and their bench through signoff |
 | `make eco-build`, `eco-handoff` | the version 1.4 ECO on release 1.3's final database, and its hand-off views |
