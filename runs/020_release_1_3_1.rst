@@ -13,33 +13,7 @@ like ``clk``'s. It was built from an empty build folder. The verdict:
 
 .. code-block:: text
 
-   ``make handoff-views`` wrote the views from the final database (13_final
-at 9853d48), and ``signoff run signoff/katowice_cal.toml --record -j 12``
-then gave the verdict above in 1,600 s. The only failure:
-
-.. code-block:: text
-
-   FAIL  drc          3 of 4 items passed, 1433 s
-           fail rule/npc.2: 3 of 'npc.2 : min. npc spacing, should be manually
-           merged if less than : 0.27um' at (1509.80, 1010.32) in katowice_cal,
-           (1577.42, 1018.80) in katowice_cal, (1784.42, 899.12) in katowice_cal
-
-Each marker lies where a decap_12, placed with the fill before detailed
-routing, abuts an and2_0 on its left. Placement pads and2_0 on the left,
-but the fill keeps no padding. 13_final removes such decap cells since
-a53faee.
-
-Main figures (``runs/signoff.csv``): setup +0.013 ns at ss (func), +1.229
-ns in shift, hold +0.017 ns at ff, power 85.03 mW at the workload,
-502,770 um2 of standard cells, 2,354,530 um of wire, utilization 48.25%.
-Static IR drop 0.060% on vccd1 (1.08 mV) and 0.051% on vssd1. Clock pins
-at typical 108 ps in ``clocks``, port skew 0.159 ns (``clk``) and 0.023
-ns (``pclk``). Line coverage 99.73%, branch coverage 98.14%, mutants
-96.7% (29 of 30) and control mutants 95.0% (19 of 20); the survivors are
-the bridge's hold flag mutant and the Farrow mutant 92, each proved to
-change no port. ``crossings`` passed with the new reset crossing, and
-``faults`` passed all 7 items, ``pclk_trunk_on_met2`` and
-``short_reset_pulse`` among them. FAIL katowice_cal (not signed off): 30 passed; failed: drc; not applicable: frozen, levels, record
+   SIGNOFF PASS katowice_cal: 32 passed; not applicable: frozen, levels
 
 1 Reset mend
 ============
@@ -113,6 +87,7 @@ Stages                       Commit     Note
 9_trunk to 11_drt            2b53982    trunk 3 um clear of every macro
 12_eco                       6a914b5    ECO round for SRAM inputs alone
 13_final                     9853d48    same-net trunk notches filled
+13_final                     a53faee    decap cells beside and2_0 removed
 ===========================  =========  ====================================
 
 Stage times, in seconds (the last run of each):
@@ -184,7 +159,45 @@ timing, ``electrical``, ``crossings`` and the rest).
 4 Sign-off
 ==========
 
-SIGNOFF
+Sign-off ran three times on this build. ``make handoff-views`` wrote the
+views from each final database first.
+
+==========  ============================  ===================================
+13_final    Run                           Verdict
+==========  ============================  ===================================
+9853d48     ``--record``                  FAIL, drc (3 npc.2 markers)
+a53faee     ``--record``                  FAIL, drc: only the pending row
+                                          for npc.2, under which nothing
+                                          failed any more
+a53faee     ``--release``, row removed    the verdict above
+==========  ============================  ===================================
+
+The first run's only failure:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1433 s
+           fail rule/npc.2: 3 of 'npc.2 : min. npc spacing, should be manually
+           merged if less than : 0.27um' at (1509.80, 1010.32) in katowice_cal,
+           (1577.42, 1018.80) in katowice_cal, (1784.42, 899.12) in katowice_cal
+
+Each marker lies where a decap_12, placed with the fill before detailed
+routing, abuts an and2_0 on its left. Placement pads and2_0 on the left,
+but the fill keeps no padding. 13_final now removes such decap cells (8
+on this database), and the second run's DRC found nothing. Its figures
+line equals the first run's, and the views did not change.
+
+Main figures (``runs/signoff.csv``): setup +0.013 ns at ss (func), +1.229
+ns in shift, hold +0.017 ns at ff, power 85.03 mW at the workload,
+502,770 um2 of standard cells, 2,354,530 um of wire, utilization 48.25%.
+Static IR drop 0.060% on vccd1 (1.08 mV) and 0.051% on vssd1. Clock pins
+at typical 108 ps in ``clocks``, port skew 0.159 ns (``clk``) and 0.023
+ns (``pclk``). Line coverage 99.73%, branch coverage 98.14%, mutants
+96.7% (29 of 30) and control mutants 95.0% (19 of 20); the survivors are
+the bridge's hold flag mutant and the Farrow mutant 92, each proved to
+change no port. ``crossings`` passed with the new reset crossing, and
+``faults`` passed all 7 items, ``pclk_trunk_on_met2`` and
+``short_reset_pulse`` among them.
 
 5 Own checks
 ============
@@ -216,12 +229,11 @@ reset X check       PASS         28 passed, 0 failed
 ====================
 
 - The build is not one ``make signoff`` from an empty folder: its stages
-  ran from an empty folder in steps at four commits (section 3), each
+  ran from an empty folder in steps at five commits (section 3), each
   changing only stages after the ones kept. ``make signoff`` itself was
   not run, and neither was the version 1.4 ECO on this database.
-- The decap removal of a53faee has not been built and signed off in this
-  record, so the DRC miss stays in the pending list.
-- ``--release`` was not run, since the verdict is not SIGNOFF PASS.
+- The own checks ran on the final database of a53faee and gave the
+  figures of section 5 again.
 - Hold at ff is +0.017 ns, under the flow's 0.05 ns repair margin, since
   the ECO round that stands repairs only the SRAM input.
 - Timing into and out of the SRAMs remains an estimate (plan section 9).

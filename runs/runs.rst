@@ -257,8 +257,8 @@ report of the run. A dash marks a figure that the run did not record.
      - 48.35%
      - 019_release_1_4.rst
    * - 020
-     - a2e3176 to 9853d48 (release 1.3.1: reset mend, pclk trunk under the trunk rule, trunk 3 um from macros, SRAM-input ECO round, trunk notches filled)
-     - sign-off: SIGNOFF FAIL (drc: 3 npc.2 markers at decap cells beside and2_0); not signed off
+     - a2e3176 to a53faee (release 1.3.1: reset mend, pclk trunk under the trunk rule, trunk 3 um from macros, SRAM-input ECO round, trunk notches filled, decap cells beside and2_0 removed)
+     - sign-off and --release: SIGNOFF PASS; signed off (9853d48's final database: SIGNOFF FAIL on 3 npc.2 markers)
      - +0.013
      - 0
      - +0.017

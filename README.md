@@ -24,18 +24,16 @@ with the APB pins on the north edge and the ADC inputs on the west.
 Release 1.3.1 is run 020 (record in `runs/020_release_1_3_1.rst`). It
 mends the reset scheme of release 1.3 and wires the `pclk` trunk under the
 trunk rule (section below). The flow built it from an empty build folder,
-in steps at the commits that changed its later stages (a2e3176 to 9853d48,
-record section 3), and `signoff run signoff/katowice_cal.toml --record` on
-that build gave
+in steps at the commits that changed its later stages (a2e3176 to a53faee,
+record section 3), and `signoff run signoff/katowice_cal.toml --release`
+on that build gave
 
-    SIGNOFF FAIL katowice_cal (not signed off): 30 passed; failed: drc; not applicable: frozen, levels, record
+    SIGNOFF PASS katowice_cal: 32 passed; not applicable: frozen, levels
 
-The design is **not signed off**. The kit's DRC deck finds three npc.2
-markers, each where a decap cell placed before routing abuts an and2_0.
-The final stage removes such decap cells since commit a53faee, whose
-build and sign-off are not part of these figures. Every other check of
-the `signoff` command passes, and so do the own trunk, clock, floorplan,
-scan shift, reset X and reset pulse checks. Timing into and out of the SRAMs is an estimate, because their
+The design is **signed off** at the specification's targets: every check
+of the `signoff` command passes, and so do the own trunk and clock checks
+of both clocks and the floorplan, scan shift, reset X and reset pulse
+checks. Timing into and out of the SRAMs is an estimate, because their
 Liberty views are typical only and their address and mask tables end at
 0.04 ns of input slew (`doc/plan.rst` section 9).
 
@@ -56,7 +54,7 @@ Liberty views are typical only and their address and mask tables end at
 | Static IR drop per rail | at most 3% | 0.060% (vccd1), 0.051% (vssd1) | run 020, sign-off |
 | Trunk on met3/met4 at double width and double spacing, every clock | all | `clk` 31,212 um met3 and 27,499 um met4, `pclk` 502 um and 582 um, none off the rule, no other shape within 0.6 um | run 020, trunk report |
 | Shortest `rst_n` low time | 2.0 ns stated | 0.668 ns needed | run 020, own reset pulse check |
-| DRC, LVS, router markers | none | DRC: 3 npc.2 markers; LVS and routing clean | run 020, sign-off |
+| DRC, LVS, router markers | none | none | run 020, sign-off |
 | Power at the workload | | 85.03 mW | run 020, sign-off |
 | Utilization | 46% at freeze | 48.25% final | run 020, sign-off |
 | RTL coverage, lines / branches | 90% / 90% | 99.7% / 98.1% | run 020, sign-off |
@@ -100,11 +98,11 @@ against the synchronizer's reset pins: they need 0.668 ns (run 020).
 stands at the pin, and its nets to the leaf buffers are wired, held and
 released with the `clk` trunk: 502.4 um of met3 and 582.1 um of met4 at 0.6 um, inside the trunk report's pass (run 020).
 
-`--release` was not run, since the verdict is not SIGNOFF PASS.
+The verdict above is that of the release run (`--release`), whose record check found the figures of `runs/signoff.csv` again.
 
 Open: the design exceeds the planned size (65,528 final cells against
 37,000, `doc/plan.rst` section 10), which stays in the pending list.
-The DRC miss stands in the pending list (`drc`).
+Version 1.4 (below) has not been built on release 1.3.1.
 
 Release 1.3 (run 016, rebuilt identically from an empty folder by run 017)
 was signed off with SIGNOFF PASS before these changes. Its records stay in
