@@ -401,7 +401,7 @@ $(ECO_BUILD)/15_clip_eco.odb: $(ECO_STAMPS)/15_clip_eco
 	$(call flow_run,15_clip_eco,env CLIP_ROUND=1 $(OPENROAD_PNR) eco/15_clip_eco.tcl)
 	$(call flow_run,15_clip_eco_2,env CLIP_ROUND=2 $(OPENROAD_PNR) eco/15_clip_eco.tcl)
 
-$(ECO_STAMPS)/16_clip_final: eco/16_clip_final.tcl eco/region_picture.py $(FLOW_COMMON) $(ECO_BUILD)/15_clip_eco.odb $(ECO_START) FORCE
+$(ECO_STAMPS)/16_clip_final: eco/16_clip_final.tcl eco/region_picture.py $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(ECO_BUILD)/15_clip_eco.odb $(ECO_START) FORCE
 	$(flow_stamp)
 $(ECO_BUILD)/final.odb: $(ECO_STAMPS)/16_clip_final
 	$(call flow_run,16_clip_final,$(OPENROAD_PNR) eco/16_clip_final.tcl)

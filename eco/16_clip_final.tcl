@@ -2,8 +2,82 @@
 # 16_clip_final.tcl  --  version 1.4 fill, final database and GDS
 # ---------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. flow session.tcl]
+source $flow_dir/clock_trunk.tcl
+source $flow_dir/trunk_wire.tcl
 set_thread_count $stage_threads
 open_checkpoint 15_clip_eco
+
+# ---------------------------------------------------------------------------
+# Trunk notches
+# ---------------------------------------------------------------------------
+# The ECO's rounds release the held trunk from its own records, which drop
+# the metal that 13_final put into the trunk's notches (run 021: the met3
+# spacing miss of clock_trunk_leaf_2_northwest_2_out came back). The notches
+# are filled again as 13_final does. Its procs are repeated here because the
+# release's scripts stay as they were signed off.
+proc trunk_pieces {net figures} {
+    set pieces {}
+    foreach record [trunk_wire::wiring $net] {
+        switch -- [lindex $record 0] {
+            seg {
+                lassign $record kind layer x0 y0 x1 y1
+                set half [expr {[lindex [dict get $figures $layer] 0] / 2}]
+                lappend pieces [list $layer [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+                                    [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+            }
+            stack - via3 {
+                lassign $record kind x y layer
+                if {$kind eq "stack" && $layer eq "met3"} continue
+                set half [expr {[lindex [dict get $figures met3] 0] / 2}]
+                lappend pieces [list met3 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+            }
+        }
+    }
+    return $pieces
+}
+
+proc fill_trunk_notches {} {
+    set tech [ord::get_db_tech]
+    set figures [trunk_wire::rule_figures]
+    set filled 0
+    foreach net [trunk_wire::nets] {
+        set pieces [trunk_pieces $net $figures]
+        set bridges {}
+        for {set i 0} {$i < [llength $pieces]} {incr i} {
+            lassign [lindex $pieces $i] layer ax0 ay0 ax1 ay1
+            set spacing [[$tech findLayer $layer] getSpacing]
+            for {set j [expr {$i + 1}]} {$j < [llength $pieces]} {incr j} {
+                lassign [lindex $pieces $j] other bx0 by0 bx1 by1
+                if {$other ne $layer} continue
+                set gap_x [expr {max($ax0, $bx0) - min($ax1, $bx1)}]
+                set gap_y [expr {max($ay0, $by0) - min($ay1, $by1)}]
+                if {$gap_x > 0 && $gap_x < $spacing && $gap_y < 0} {
+                    lappend bridges [list $layer [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}] [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}]]
+                } elseif {$gap_y > 0 && $gap_y < $spacing && $gap_x < 0} {
+                    lappend bridges [list $layer [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}] [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}]]
+                } elseif {$gap_x > 0 && $gap_y > 0 && hypot($gap_x, $gap_y) < $spacing} {
+                    stage_log "trunk notch left on [$net getName], $layer pieces corner to corner"
+                }
+            }
+        }
+        if {![llength $bridges]} continue
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$net getWire]
+        foreach bridge $bridges {
+            lassign $bridge layer x0 y0 x1 y1
+            set x [expr {($x0 + $x1) / 2}]
+            set y [expr {($y0 + $y1) / 2}]
+            $encoder newPath [$tech findLayer $layer] ROUTED
+            $encoder addPoint $x $y
+            $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
+            stage_log "trunk notch filled on [$net getName], $layer ([ord::dbu_to_microns $x0], [ord::dbu_to_microns $y0]) to ([ord::dbu_to_microns $x1], [ord::dbu_to_microns $y1])"
+            incr filled
+        }
+        $encoder end
+    }
+    return $filled
+}
+set notches [fill_trunk_notches]
 
 # ---------------------------------------------------------------------------
 # Fill
@@ -54,6 +128,7 @@ puts $report "\nThe timing above uses the parasitics extracted after the counter
 puts $report "\nFill"
 puts $report [format "  %-34s %12d" "fill and decap cells" [fill_count]]
 puts $report [format "  %-34s %12d" "fill cells added here" $fill_added]
+puts $report [format "  %-34s %12d" "trunk notches filled" $notches]
 close $report
 
 # ---------------------------------------------------------------------------

@@ -69,10 +69,12 @@ if [ -s "$ECO/final.gds" ]; then
   tee -a "$LOGS/eco_build.log" < "$ECO/reports/14_clip.txt" | head -n 12
   tee -a "$LOGS/eco_build.log" < "$ECO/reports/15_clip_eco.txt"
   step eco_handoff make eco-handoff
+  # The trunk report goes ahead of sign-off, since the trunk_length_changed
+  # fault starts from it.
+  step eco_trunk make trunk-report FLOW_BUILD=$ECO TRUNK_DB=$ECO/final.odb
   step eco_signoff signoff run signoff/katowice_cal_1_4.toml ${SIGNOFF_ARGS:-}
   step eco_floorplan make check-floorplan FLOW_BUILD=$ECO FLOORPLAN_DB=$ECO/final.odb
   step eco_clock make clock-report FLOW_BUILD=$ECO CLOCK_DB=$ECO/final.odb
-  step eco_trunk make trunk-report FLOW_BUILD=$ECO TRUNK_DB=$ECO/final.odb
   step eco_trunk_lengths make trunk-compare
   step eco_scan_shift make scan-shift SCAN_DB=$ECO/final.odb
   step eco_reset_xcheck bash scripts/reset_xcheck.sh --rtl-root build/v1_4 $ECO/final.odb

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# katowice_cal_1_4.toml  --  sign-off of version 1.4, ECO on release 1.3
+# katowice_cal_1_4.toml  --  sign-off of version 1.4, ECO on release 1.3.1
 # ---------------------------------------------------------------------------
 include = "signoff/katowice_cal.limits.toml"
 design  = "build/v1_4/design.json"
@@ -93,7 +93,7 @@ reason = "scan chains are stitched after placement"
 # ---------------------------------------------------------------------------
 # Frozen release
 # ---------------------------------------------------------------------------
-# The ECO starts from release 1.3's final database and may only add cells,
+# The ECO starts from release 1.3.1's final database and may only add cells,
 # fill and decap aside. The clock tree's sinks change by design, since the
 # new flops hang on existing taps, so the tree is held by the trunk length
 # comparison and the clock report instead.
