@@ -874,14 +874,14 @@ Mutant    Change                                    Why no port shows it
 
 Version 1.4 adds one status register to each channel, CLIP_COUNT at offset
 0x24, which counts the valid corrected samples that stage 7 clipped.
-Release 1.3 lacks it and answers an access to 0x24 with ``apb_pslverr``.
+Release 1.3.1 lacks it and answers an access to 0x24 with ``apb_pslverr``.
 The register, its counting edge and its clear are specified in the
 interface specification of version 1.4. The port list, the clocks, the
 modes, the 10-cycle latency and every other register are unchanged.
 
-The change is made as a functional ECO on release 1.3's routed database,
+The change is made as a functional ECO on release 1.3.1's routed database,
 so that the released layout, its clock tree and its trunk stay as they
-are. Release 1.3's RTL and flow scripts are not changed, and ``make``
+are. Release 1.3.1's RTL and flow scripts are not changed, and ``make``
 still builds it. The RTL, model, case generator, bench and document
 changes are patches in ``eco/``, which ``make eco-copy`` applies to a copy
 in ``build/v1_4``, where the patched model writes the bench's cases.
@@ -891,7 +891,7 @@ in ``build/v1_4``, where the patched model writes the bench's cases.
 
 Synthesis maps each channel as one module and renames its cells, so the
 change is not taken from a netlist difference. The RTL difference is
-written instead at release 1.3's registers, whose names synthesis keeps
+written instead at the release's registers, whose names synthesis keeps
 (``eco/clip_gates.v``), and mapped on its own to sky130hd cells with the
 release's cell restrictions. Its connections to the release are listed
 below.
@@ -907,7 +907,7 @@ Release register pin                           Use
 ``held_error`` D                               error masked at 0x124 and 0x224
 =============================================  ==========================================
 
-In release 1.3 an access to 0x124 or 0x224 loads an error and zero data,
+In release 1.3.1 an access to 0x124 or 0x224 loads an error and zero data,
 so ORing the count into the held data and masking the error there gives
 the patched RTL's next state in every case. The flag flop sits beside the
 stage 7 data on its channel's pipeline clock (review finding 40), and the
@@ -919,7 +919,7 @@ flops and 178 gates. The release's delay-driven script gave 263.
 12.3 Placement, clock, reset and scan
 -------------------------------------
 
-The ECO (``eco/14_clip.tcl``) opens release 1.3's final database. The new
+The ECO (``eco/14_clip.tcl``) opens release 1.3.1's final database. The new
 cells go into free sites, and no cell of the release is moved or
 resized. Fill and decap come out while the new cells are legalized and
 then go back in place, except where a new cell stands. Decap placed anew
@@ -982,7 +982,7 @@ netlists and GDS.
 ------------
 
 The ECO is held to every locked limit on its own database and has its
-own sign-off configuration, whose ``[frozen]`` table keeps release 1.3's
+own sign-off configuration, whose ``[frozen]`` table keeps release 1.3.1's
 pins, pin order, outline and placement. Its own targets are about twice
 the estimates derived below.
 
@@ -999,7 +999,7 @@ nets routed again      212 new nets, and the release's nets whose    about     7
                        34 test enable nets and 34 chain links
 =====================  ============================================  ========  ======
 
-Every trunk net keeps its release 1.3 length on each layer and width,
+Every trunk net keeps its release 1.3.1 length on each layer and width,
 which ``make trunk-compare`` checks from the two trunk reports. The
 clock report, the scan shift, the reset X check and the floorplan check
 run on the ECO's database as on the release's.

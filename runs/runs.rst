@@ -268,3 +268,15 @@ report of the run. A dash marks a figure that the run did not record.
      - 502,770
      - 48.25%
      - 020_release_1_3_1.rst
+   * - 021
+     - 8262e90 (make signoff from a clean checkout, release 1.3.1 and the version 1.4 ECO); 686a87b for the ECO's second sign-off
+     - make signoff: release SIGNOFF PASS, version 1.4 SIGNOFF FAIL (rebuilt, routing, drc, electrical, faults, record; goals open); at 686a87b version 1.4 SIGNOFF FAIL (electrical; goals open); not signed off
+     - +0.013
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 65,528
+     - 502,770
+     - 48.25%
+     - 021_make_signoff.rst
