@@ -294,6 +294,26 @@ reset-xcheck:
 PULSE_DB ?= $(FLOW_BUILD)/final.odb
 reset-pulse:
 	PULSE_DB=$(PULSE_DB) openroad -no_init -exit -threads 1 scripts/reset_pulse.tcl
+
+# ---------------------------------------------------------------------------
+# Antenna ratios on the drawn layout
+# ---------------------------------------------------------------------------
+# Targets:
+#   antenna-gds    metal side-area and cut-area ratios of ANTENNA_GDS, with
+#                  every cell and SRAM drawn and the nets extracted layer by
+#                  layer in process order, against the technology LEF's
+#                  PWL limits; the pins named from ANTENNA_DB
+#   antenna-cases  the same check on generated layouts of known result
+ANTENNA_GDS     ?= $(FLOW_BUILD)/final.gds
+ANTENNA_DB      ?= $(FLOW_BUILD)/final.odb
+ANTENNA_OUT     ?= $(FLOW_BUILD)/antenna_gds
+ANTENNA_THREADS ?= 4
+.PHONY: antenna-gds antenna-cases
+antenna-gds:
+	bash scripts/antenna_gds.sh $(ANTENNA_GDS) katowice_cal $(ANTENNA_DB) $(ANTENNA_OUT) $(ANTENNA_THREADS)
+
+antenna-cases:
+	bash scripts/antenna_gds_cases.sh build/antenna_cases
 include flow/handoff.mk
 
 # ---------------------------------------------------------------------------

@@ -51,6 +51,7 @@ lane_checks() {
   step model python3 model/cal_model.py
   step unit bash tb/unit/run.sh
   step proof_bridge make proof-bridge PROOF_BUILD="$BUILD/proof"
+  step antenna_cases make antenna-cases
   step signoff_function signoff_partial signoff/katowice_cal.toml -j "$CI_SIGNOFF_CORES" \
     --only lock,design,bench,coverage,mutants --out build/signoff_ci
   step eco_bench make eco-bench
@@ -83,7 +84,7 @@ wait $flow_pid
 cat "$BUILD/lane_checks.out" "$BUILD/lane_flow.out"
 
 # Every step must have left a result, or the tally fails.
-expected="cases model unit proof_bridge signoff_function eco_bench flow signoff_early floorplan scan_shift reset_xcheck trunk"
+expected="cases model unit proof_bridge antenna_cases signoff_function eco_bench flow signoff_early floorplan scan_shift reset_xcheck trunk"
 passed=0
 failed=0
 for name in $expected; do
