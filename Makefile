@@ -100,6 +100,7 @@ $(FLOW_STAMPS)/views: flow/grade.tcl FORCE
 	$(flow_stamp)
 $(FLOW_BUILD)/views/stamp: $(FLOW_STAMPS)/views
 	$(call flow_run,0_views,tclsh flow/grade.tcl views $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros $(FLOW_BUILD)/views $(SRAM_MASTERS))
+	$(call flow_run,0_views_cells,tclsh flow/grade.tcl cells $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(FLOW_BUILD)/views/sky130_fd_sc_hd.lef)
 	@cp $< $@
 
 $(FLOW_STAMPS)/1_synth: flow/1_synth.tcl flow/config.tcl $(FLOW_RTL) FORCE

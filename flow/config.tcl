@@ -24,7 +24,10 @@ set kit_dir      $::env(PDK_ROOT)/sky130A/libs.ref
 set cell_dir     $kit_dir/sky130_fd_sc_hd
 set sram_dir     $kit_dir/sky130_sram_macros
 set tech_lef     $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef     $cell_dir/lef/sky130_fd_sc_hd.lef
+# The cells' LEF is a run-time copy (grade.tcl), in which the diode's pin
+# has no gate area.
+set kit_cell_lef $cell_dir/lef/sky130_fd_sc_hd.lef
+set cell_lef     $view_dir/sky130_fd_sc_hd.lef
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 
 # Corner names follow the kit's Liberty files. The SRAMs have a typical view

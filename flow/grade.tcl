@@ -121,6 +121,43 @@ proc grade::write_sram_lef {source target} {
     return $count
 }
 
+# The kit's cell LEF gives the diode's DIODE pin an ANTENNAGATEAREA equal
+# to its diffusion area, though the cell holds no gate (its layout has no
+# poly over diffusion). check_antennas and repair_antennas take every pin
+# with a gate area as a gate, so with the kit's LEF each diode on a net
+# adds 0.43 um2 to the net's gate area and lowers its ratio in their eyes,
+# but not in the drawn layout. The copy drops the gate area of the input
+# pins of the antenna cells (CLASS CORE ANTENNACELL), and keeps every other
+# line; it stops unless that is the diode's pin alone.
+proc grade::write_cell_lef {source target} {
+    set in [open $source r]
+    set lines [split [read $in] "\n"]
+    close $in
+    set result {}
+    set macro ""
+    set antenna_cell 0
+    set pin ""
+    set dropped {}
+    foreach line $lines {
+        if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} { set macro $name; set antenna_cell 0; set pin "" }
+        if {$macro ne "" && [regexp {^\s*CLASS\s+CORE\s+ANTENNACELL\s*;} $line]} { set antenna_cell 1 }
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} { set pin $name }
+        if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} { set pin "" }
+        if {$antenna_cell && $pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s} $line]} {
+            lappend dropped $macro/$pin
+            continue
+        }
+        lappend result $line
+    }
+    if {$dropped ne {sky130_fd_sc_hd__diode_2/DIODE}} {
+        error "grade: expected to drop the gate area of sky130_fd_sc_hd__diode_2/DIODE alone in $source, found {$dropped}"
+    }
+    set out [open $target w]
+    puts -nonewline $out [join $result "\n"]
+    close $out
+    return $dropped
+}
+
 proc grade::write_views {kit_dir target_dir masters} {
     variable sram_slew_ns
     file mkdir $target_dir
@@ -137,14 +174,21 @@ proc grade::write_views {kit_dir target_dir masters} {
 # Entry
 # ---------------------------------------------------------------------------
 # Run as 'tclsh grade.tcl views KIT_DIR TARGET_DIR MASTER...' it writes the
-# SRAM copies. Sourced from an SDC or a timing session it applies the grade.
+# SRAM copies; as 'tclsh grade.tcl cells CELL_LEF TARGET_LEF' the cell LEF's
+# copy. Sourced from an SDC or a timing session it applies the grade.
 if {[info exists ::argv0] && [file normalize $::argv0] eq [file normalize [info script]]} {
     lassign $::argv action kit_dir target_dir
-    if {$action ne "views" || [llength $::argv] < 4} {
-        puts stderr "usage: tclsh grade.tcl views KIT_DIR TARGET_DIR MASTER..."
+    if {$action eq "cells" && [llength $::argv] == 3} {
+        # tclsh grade.tcl cells CELL_LEF TARGET_LEF
+        if {[catch {grade::write_cell_lef $kit_dir $target_dir} message]} {
+            puts stderr $message
+            exit 1
+        }
+        puts "grade: [file tail $target_dir]: gate area dropped from $message"
+    } elseif {$action ne "views" || [llength $::argv] < 4} {
+        puts stderr "usage: tclsh grade.tcl views KIT_DIR TARGET_DIR MASTER...\n       tclsh grade.tcl cells CELL_LEF TARGET_LEF"
         exit 2
-    }
-    if {[catch {grade::write_views $kit_dir $target_dir [lrange $::argv 3 end]} message]} {
+    } elseif {[catch {grade::write_views $kit_dir $target_dir [lrange $::argv 3 end]} message]} {
         puts stderr $message
         exit 1
     }

@@ -40,6 +40,13 @@ output_ns = [0.0, 10.0]
 # ---------------------------------------------------------------------------
 # The LEFs are the flow's run-time copies, which give every input pin a
 # gate area so that antennas on nets into the SRAMs are repaired and checked.
+# The cells' LEF is the flow's run-time copy too, in which the diode cell's
+# pin has no gate area (the cell holds no gate), so that check_antennas
+# counts no diode as a gate. The technology LEF is the kit's.
+[platform]
+lef = ["$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef",
+       "build/katowice_cal/views/sky130_fd_sc_hd.lef"]
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/katowice_cal/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
