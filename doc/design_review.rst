@@ -634,3 +634,42 @@ tools' messages, the extracted timing and the placement.
      - Where SRAM inputs are the only misses, the round only buffers each
        beside its pin
      - sign-off ``routing`` and ``electrical``
+
+5 Review of the antenna rule and the ECO's repair
+==================================================
+
+These were found on release 1.3.1 and version 1.4 as built from commit
+03c9d28, from the drawn layout's antenna ratios, the antenna checker's
+verbose report and the ECO's repair log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 26 8 24 16
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 59
+     - The kit's cell LEF gives the diode cell's pin a gate area, so the
+       antenna checker and repair count each diode as a gate
+     - 16 nets over the ratio in the drawn layout while check_antennas
+       passed; net13716 with eleven diodes: met4 ratio 7,017 against
+       5,225 drawn, 225.8 by the checker
+     - serious
+     - The flow and sign-off read a copy of the cell LEF without that
+       gate area (plan section 7.4)
+     - ``make antenna-gds`` on the final GDS; sign-off ``antenna``
+   * - 60
+     - The ECO's repair, timed on the extraction, gives the nets that it
+       makes no parasitics, so a buffer it adds can drive a long wire
+       unseen
+     - ``wire14164``, a ``clkbuf_1``, drives 675 um to the read mux
+       beside the bridge: 150 fF and 2.7 ns at ss after round 1
+       (EST-0027 in the repair log)
+     - serious
+     - After the repair on the extraction, a second repair of the free
+       nets runs on placement estimates (plan section 12.3)
+     - sign-off ``electrical`` of version 1.4

@@ -513,6 +513,32 @@ layouts, and each has conb_1 on one side or and2_0 on the right. Every
 legalization therefore keeps one site clear on both sides of conb_1 and on
 the left of and2_0. Run 006 had one such marker, a buf_1 left of an and2_0.
 
+7.4 Antenna rule
+----------------
+
+Every net meets the technology LEF's antenna rules: on li1 and met1 to
+met5 the metal's side area, and on mcon to via4 the cut area, over the
+gate area that the metal joins, at most the PWL limit of the diffusion
+area that it joins. Each layer counts only what the layers up to it
+join, in the order the wafer is made, so a driver or a diode that a
+higher metal alone reaches does not protect a gate on a lower one.
+
+The flow and sign-off read run-time copies of the LEF views (stage
+0_views, ``flow/grade.tcl``). The kit's cell LEF gives the diode's pin a
+gate area equal to its diffusion area, though the cell holds no gate;
+OpenROAD's check and repair take any pin with a gate area as a gate, so
+each diode would raise its net's gate area and hide the net's true
+ratio. The copy drops that gate area and keeps every other line. The
+SRAM copies give every input pin a gate area of 0.06 um2, since the
+kit's SRAM LEFs hold no antenna figures.
+
+Repair runs at global route (jumpers, then diodes, five rounds with a
+30% margin), after detailed routing (up to three rounds, then up to two
+rounds that give each pin still over a diode of its own) and in the
+ECO's route (up to three rounds). The own
+check ``make antenna-gds`` measures the final GDS, with every cell and
+SRAM drawn, in the same layer order and against the same limits.
+
 8 Clock tree and scan
 =====================
 
@@ -973,7 +999,10 @@ gives a release net whose new loads (cells and diodes) still lie over
 resizer then sees only the nets that new cells drive: every other net is
 kept, and so is every cell of the release but the loads of those nets,
 since it cannot buffer in front of a kept load. It repairs slew and
-capacitance without margin, then setup and hold. Release cells are
+capacitance without margin, then setup and hold, on the extraction; a
+net that this repair makes has no parasitics there and counts as pin
+load alone, so slew and capacitance are repaired once more on placement
+estimates, which the resizer renews for each net that it changes. Release cells are
 locked through legalization, and the stage fails if one of them moved or
 changed its master. Stage ``16_clip_final`` writes the final database,
 netlists and GDS.

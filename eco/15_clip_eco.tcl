@@ -119,8 +119,8 @@ proc figures_text {figures} {
 # ---------------------------------------------------------------------------
 # Rounds and new cells
 # ---------------------------------------------------------------------------
-# The stage runs twice. Round 1 repairs 14_clip on its extraction, where
-# the new nets' parasitics are estimated from placement; round 2 repairs
+# The stage runs twice. Round 1 repairs 14_clip on its extraction, and
+# sizes the nets that it makes on placement estimates; round 2 repairs
 # round 1's result on its own extraction. In run 018 a single round left
 # 49 slew and 5 capacitance pins over their limits at ss, on repair
 # buffers sized for estimated nets (a buffer on a scan net took 190 fF).
@@ -276,7 +276,17 @@ if {[timing_misses $before]} {
     repair_design -slew_margin 0 -cap_margin 0
     repair_timing -setup -setup_margin $setup_margin_ns
     repair_timing -hold -hold_margin $hold_margin_ns
-    step_log "estimated after repair: [figures_text [timing_figures]]"
+    step_log "after repair on the extraction: [figures_text [timing_figures]]"
+
+    # The repair above times the extracted nets, but a net that it makes
+    # has no parasitics (EST-0027) and counts as pin load alone, so a
+    # buffer it adds can be left driving a long wire: a clkbuf_1 for 675 um
+    # to the read mux beside the bridge, 150 fF and 2.7 ns at ss. A second
+    # repair of the free nets on placement estimates, which the resizer
+    # renews for every net it changes, sees those wires.
+    estimate_parasitics -placement
+    repair_design -slew_margin 0 -cap_margin 0
+    step_log "after repair on placement estimates: [figures_text [timing_figures]]"
 
     # The release's cells are locked; the new ones, some of them resized
     # by repair, are legalized with the repair's buffers.
@@ -366,7 +376,7 @@ puts $channel [format "  %-34s %12d" "release nets split by a buffer" [llength $
 foreach entry $isolated { puts $channel [format "    %-48s %3d new loads, %8.1f um" {*}$entry] }
 reset_tree::write_figures $channel "Slack on $source's extraction (ns)" [dict remove $before violations]
 puts $channel [format "  slew pins over %d, capacitance pins over %d" {*}[dict get $before violations]]
-reset_tree::write_figures $channel "Slack after repair, estimated for the new nets (ns)" [dict remove $after violations]
+reset_tree::write_figures $channel "Slack after repair, on placement estimates (ns)" [dict remove $after violations]
 puts $channel [format "  slew pins over %d, capacitance pins over %d" {*}[dict get $after violations]]
 close $channel
 if {[timing_misses $after]} { stage_log "misses left after repair: [figures_text $after]" }
