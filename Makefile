@@ -308,10 +308,10 @@ reset-pulse:
 ANTENNA_GDS     ?= $(FLOW_BUILD)/final.gds
 ANTENNA_DB      ?= $(FLOW_BUILD)/final.odb
 ANTENNA_OUT     ?= $(FLOW_BUILD)/antenna_gds
-ANTENNA_THREADS ?= 4
+ANTENNA_JOBS    ?= 4
 .PHONY: antenna-gds antenna-cases
 antenna-gds:
-	bash scripts/antenna_gds.sh $(ANTENNA_GDS) katowice_cal $(ANTENNA_DB) $(ANTENNA_OUT) $(ANTENNA_THREADS)
+	bash scripts/antenna_gds.sh $(ANTENNA_GDS) katowice_cal $(ANTENNA_DB) $(ANTENNA_OUT) $(ANTENNA_JOBS)
 
 antenna-cases:
 	bash scripts/antenna_gds_cases.sh build/antenna_cases

@@ -744,8 +744,9 @@ Cells are counted as in the flow's stage reports. Tie cells, clock gates
 and every buffer that the flow inserts are counted, and well taps, SRAM
 macros, fill and decap are not. The synthesized counts include the six
 macros, so synthesis at CAL_STAGES = 4 gives 56,647 standard cells.
-Release 1.3.1 (run 020) holds 60,164 cells after detailed placement and
-65,528 in the final database. Release 1.3 (run 016, rebuilt identically by
+Release 1.3.1 holds 60,164 cells after detailed placement and 66,649 in
+the final database (run 022b), with its antenna repair judged on the
+drawn ratios (section 7.4). Release 1.3 (run 016, rebuilt identically by
 run 017) held 60,271 and 65,748, and the breakdown below is run 016's.
 
 The placed counts of run 002 and run 016 are compared below by the parts

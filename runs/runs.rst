@@ -280,3 +280,15 @@ report of the run. A dash marks a figure that the run did not record.
      - 502,770
      - 48.25%
      - 021_make_signoff.rst
+   * - 022
+     - 03c9d28 (022a: release 1.3.1 rebuilt, antenna check of its GDS, ECO to 15_clip_eco round 1); 2e24f49 (022b: release with the cell LEF copy, the ECO's second repair)
+     - 022a: make antenna-gds FAIL (16 nets); 022b: release SIGNOFF PASS (--record), make antenna-gds PASS; version 1.4 not signed off; not signed off
+     - +0.034
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 66,649
+     - 505,700
+     - 48.32%
+     - 022_antenna_rule.rst

@@ -2,19 +2,19 @@ name,figure,value
 katowice_cal,bench_latency_cycles,10
 katowice_cal,bench_samples_per_cycle,1
 katowice_cal,bench_update_interval_cycles,4096
-katowice_cal,cell_area_um2,502770
+katowice_cal,cell_area_um2,505700
 katowice_cal,core_area_um2,3.88947e+06
 katowice_cal,die_area_um2,3.98107e+06
 katowice_cal,excepted_endpoints,1996
 katowice_cal,exceptions,26
-katowice_cal,hold_slack_ns,0.017072
+katowice_cal,hold_slack_ns,0.007896
 katowice_cal,max_delays_ns,13.333
 katowice_cal,period_ns,13.333
-katowice_cal,power_mw,85.0252
-katowice_cal,setup_slack_ns,0.013307
+katowice_cal,power_mw,85.0432
+katowice_cal,setup_slack_ns,0.034021
 katowice_cal,synth_cells,56647
 katowice_cal,timed_endpoints,28042
-katowice_cal,wire_length_um,2.35453e+06
+katowice_cal,wire_length_um,2.35491e+06
 katowice_cal_1_4,bench_latency_cycles,10
 katowice_cal_1_4,bench_samples_per_cycle,1
 katowice_cal_1_4,bench_update_interval_cycles,4096

@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------------------
 # Usage: scripts/antenna_gds_cases.sh OUT_DIR
 #
-# tests/cases/antenna_gds_cases.py writes three layouts and the result each
+# tests/antenna/antenna_gds_cases.py writes three layouts and the result each
 # must give; the check runs on each and must give exactly that: a pass, a
 # failure on met4 alone at the stated ratio and limit (to 0.1), or an error.
 set -u
@@ -13,7 +13,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(dirname "$here")
 rm -rf "$out"
 mkdir -p "$out"
-python3 "$root/tests/cases/antenna_gds_cases.py" "$out" || { echo "ANTENNA CASES ERROR: no layouts"; exit 2; }
+python3 "$root/tests/antenna/antenna_gds_cases.py" "$out" || { echo "ANTENNA CASES ERROR: no layouts"; exit 2; }
 
 misses=0
 while read -r name expected rest; do

@@ -57,6 +57,8 @@ step census make cell-census CENSUS_DB=$BUILD/final.odb
 step scan_shift make scan-shift SCAN_DB=$BUILD/final.odb
 step reset_xcheck make reset-xcheck XCHECK_DESIGN=$BUILD/final.odb
 step reset_pulse make reset-pulse PULSE_DB=$BUILD/final.odb
+# Antenna ratios on the drawn layout, macros included (about an hour)
+step antenna_gds make antenna-gds ANTENNA_JOBS=4
 
 # ---------------------------------------------------------------------------
 # Version 1.4, the counter ECO on the release's database
@@ -78,6 +80,7 @@ if [ -s "$ECO/final.gds" ]; then
   step eco_trunk_lengths make trunk-compare
   step eco_scan_shift make scan-shift SCAN_DB=$ECO/final.odb
   step eco_reset_xcheck bash scripts/reset_xcheck.sh --rtl-root build/v1_4 $ECO/final.odb
+  step eco_antenna_gds make antenna-gds FLOW_BUILD=$ECO ANTENNA_JOBS=4
 fi
 
 echo "$passed passed, $failed failed"

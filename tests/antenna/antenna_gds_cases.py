@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # antenna_gds_cases.py  --  layouts that the GDS antenna check must judge
 # ---------------------------------------------------------------------------
-# Run as: python3 tests/cases/antenna_gds_cases.py FOLDER
+# Run as: python3 tests/antenna/antenna_gds_cases.py FOLDER
 #
 # Writes three small layouts on the sky130 GDS layers, each one gate whose
 # poly is stacked up to a 100 um met4 wire, and one diffusion of 1 um2

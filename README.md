@@ -12,63 +12,66 @@ weights, back-end gain, offset, cubic term and timing skew. Configuration
 and status use a 32-bit APB slave on its own 40 MHz clock. The block is
 one flat level on sky130hd with six SRAM macros.
 
-![Routed design, run 021](runs/figures/routed.png)
+![Routed design, run 022b](runs/figures/routed.png)
 
-The picture shows release 1.3.1's routed design (run 021): the channel Q
+The picture shows release 1.3.1's routed design (run 022b): the channel Q
 macro row in the south, the channel I row in the north, and the logic of
 both channels in the centre band between them, with the APB pins on the
 north edge and the ADC inputs on the west.
 
 ## Targets and results
 
-`make signoff` ran once on a clean checkout of 8262e90 with an empty build
-folder (run 021, record in `runs/021_make_signoff.rst`). It rebuilt
-release 1.3.1 to GDS, built the version 1.4 ECO on release 1.3.1's final
-database, and checked both:
+Run 022 (record in `runs/022_antenna_rule.rst`) rebuilt release 1.3.1
+from an empty build folder at commit 2e24f49, with the flow and sign-off
+reading a copy of the cell LEF in which the diode cell's pin has no gate
+area (`doc/plan.rst` section 7.4). The `signoff` command (`--record`) and
+every own check pass on it:
 
-    SIGNOFF PASS katowice_cal: 31 passed; not applicable: lock, frozen, levels
-    SIGNOFF FAIL katowice_cal_1_4 (not signed off): 26 passed; failed: routing, drc, electrical, rebuilt, faults, record; open: goals; not applicable: levels
+    SIGNOFF PASS katowice_cal: 31 passed; not applicable: frozen, levels, record
 
-The design is **not signed off**, because version 1.4, which `make
-signoff` builds and checks, fails (section "Version 1.4"). Release 1.3.1
-passes every check of the `signoff` command and every own check: the
-floorplan, clock and trunk reports of both clocks, the cell census, scan
-shift, reset X and reset pulse checks. The clone of run 021 could not
-reach the locked limits, so `lock` compared nothing there.
-`signoff run signoff/katowice_cal.toml --release` on the same build, with
-the locked limits in reach, gave
+The own checks: floorplan, clock and trunk reports of both clocks, cell
+census, scan shift (10 of 10 chains), reset X (28 of 28), reset pulse,
+and the antenna ratios of the drawn layout (`make antenna-gds`, every cell
+and SRAM drawn): ANTENNA GDS PASS, the worst net at 0.837 of its limit
+(met4). On release 1.3.1 as built from 03c9d28 the same check failed on
+16 nets (worst 7,016.9 against 5,225.5 on met4), which the `signoff`
+command's antenna check had passed, since the kit's LEF gave the diode a
+gate area (review finding 59).
 
-    SIGNOFF PASS katowice_cal: 32 passed; not applicable: frozen, levels
+The design is **not signed off**: version 1.4, which `make signoff` also
+builds and checks, has not been signed off on this release (section
+"Version 1.4"), and `make signoff` has not run end to end on this commit.
 
 Timing into and out of the SRAMs is an estimate, because their Liberty
 views are typical only and their address and mask tables end at 0.04 ns
 of input slew (`doc/plan.rst` section 9). The figures below are release
-1.3.1's from run 021.
+1.3.1's from run 022b.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Corrected samples per cycle, per channel | at least 1.0 | 1.0 | run 021, bench `workload` |
-| Weight update interval | at most 4,096 cycles | 4,096 | run 021, bench `workload` |
-| Latency, raw code to corrected output | at most 11 cycles | 10 | run 021, bench `workload` |
-| Setup, func and shift, every corner, ss with aging and OCV | slack at least 0 | +0.013 ns func, +1.229 ns shift, at ss | run 021, sign-off |
-| Hold, func and shift, every corner | slack at least 0 | +0.017 ns at ff | run 021, sign-off |
-| Shift mode, recovery and removal | slack at least 0 | met | run 021, sign-off |
-| Clock insertion delay, slow corner | at most 3.5 ns | `clk` 2.896 to 3.286 ns, `pclk` 1.042 to 1.091 ns | run 021, own clock report |
-| Clock skew | at most 0.6 ns | `clk` 0.390 ns (ss), 0.219 ns (tt), 0.148 ns (ff); `pclk` 0.049, 0.033, 0.024 ns | run 021, own clock report |
-| Clock net transition, slow corner | at most 0.5 ns | 0.401 ns (`clk`), 0.415 ns (`pclk`) | run 021, own clock report |
-| Clock-pin slew at typical | at most 150 ps (sign-off) | 82 ps `clk`, 108 ps `pclk` (108 ps in sign-off) | run 021, own clock report and sign-off `clocks` |
-| Transition and capacitance, data | at most 1.0 ns | met | run 021, sign-off |
-| SRAM address and mask slew (plan section 9) | at most 0.25 ns | met, no pin over | run 021, flow's extraction (ECO report) and sign-off |
-| Static IR drop per rail | at most 3% | 0.060% (vccd1), 0.051% (vssd1) | run 021, sign-off |
-| Trunk on met3/met4 at double width and double spacing, every clock | all | `clk` 31,212 um met3 and 27,499 um met4, `pclk` 502 um and 582 um, none off the rule, no other shape within 0.6 um | run 021, trunk report |
-| Shortest `rst_n` low time | 2.0 ns stated | 0.668 ns needed | run 021, own reset pulse check |
-| DRC, LVS, router markers | none | none | run 021, sign-off |
-| Power at the workload | | 85.03 mW | run 021, sign-off |
-| Utilization | 46% at freeze | 48.25% final | run 021, sign-off |
-| RTL coverage, lines / branches | 90% / 90% | 99.7% / 98.1% | run 021, sign-off |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | run 021, sign-off |
+| Corrected samples per cycle, per channel | at least 1.0 | 1.0 | run 022b, bench `workload` |
+| Weight update interval | at most 4,096 cycles | 4,096 | run 022b, bench `workload` |
+| Latency, raw code to corrected output | at most 11 cycles | 10 | run 022b, bench `workload` |
+| Setup, func and shift, every corner, ss with aging and OCV | slack at least 0 | +0.034 ns func, +1.162 ns shift, at ss | run 022b, sign-off |
+| Hold, func and shift, every corner | slack at least 0 | +0.008 ns at ff | run 022b, sign-off |
+| Shift mode, recovery and removal | slack at least 0 | met | run 022b, sign-off |
+| Clock insertion delay, slow corner | at most 3.5 ns | `clk` 2.890 to 3.272 ns, `pclk` 1.045 to 1.094 ns | run 022b, own clock report |
+| Clock skew | at most 0.6 ns | `clk` 0.382 ns (ss), 0.212 ns (tt), 0.143 ns (ff); `pclk` 0.049, 0.032, 0.024 ns | run 022b, own clock report |
+| Clock net transition, slow corner | at most 0.5 ns | 0.399 ns (`clk`), 0.416 ns (`pclk`) | run 022b, own clock report |
+| Clock-pin slew at typical | at most 150 ps (sign-off) | 82 ps `clk`, 109 ps `pclk` (109 ps in sign-off) | run 022b, own clock report and sign-off `clocks` |
+| Transition and capacitance, data | at most 1.0 ns | met | run 022b, sign-off |
+| SRAM address and mask slew (plan section 9) | at most 0.25 ns | met, no pin over | run 022b, flow's extraction (ECO report) and sign-off |
+| Static IR drop per rail | at most 3% | 0.060% (vccd1), 0.051% (vssd1) | run 022b, sign-off |
+| Trunk on met3/met4 at double width and double spacing, every clock | all | `clk` 31,212 um met3 and 27,499 um met4, `pclk` 502 um and 582 um, none off the rule, no other shape within 0.6 um | run 022b, trunk report |
+| Shortest `rst_n` low time | 2.0 ns stated | 0.663 ns needed | run 022b, own reset pulse check |
+| DRC, LVS, router markers | none | none | run 022b, sign-off |
+| Antenna ratio, drawn layout with cells and SRAMs | at most the technology LEF's limit | worst 0.837 of its limit (met4) | run 022b, own `make antenna-gds` |
+| Power at the workload | | 85.04 mW | run 022b, sign-off |
+| Utilization | 46% at freeze | 48.32% final | run 022b, sign-off |
+| RTL coverage, lines / branches | 90% / 90% | 99.7% / 98.1% | run 022b, sign-off |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | run 022b, sign-off |
 
-The release's figures in `runs/signoff.csv` were found again by run 021's `record` check (18 of 18).
+The release's figures in `runs/signoff.csv` were written by run 022b's `--record` sign-off.
 
 ## What is closed and what is open
 
@@ -93,6 +96,16 @@ each is proved to change no port of its unit: the hold flag mutant of the
 APB bridge (`make proof-bridge`, in CI) and mutant 92 of the Farrow unit
 (`make proof-farrow`), `doc/plan.rst` section 11.2.
 
+Antenna rule: the flow and sign-off read run-time copies of the LEF
+views, the cells' without the diode's gate area and the SRAMs' with a
+gate area on every input pin (`doc/plan.rst` section 7.4). The `signoff`
+command's antenna check judges the routed database by those views; the
+own check `make antenna-gds` judges the drawn layout, cells and SRAMs
+included, layer by layer in the order the wafer is made, against the
+technology LEF's limits, and runs in `make signoff` for both
+configurations (about 50 minutes each). `make antenna-cases` (in CI)
+runs it on three generated layouts whose results are known.
+
 Reset mend: `rst_n` is synchronized once, into `clk`, and the `pclk` side
 of the bridge takes its view from that synchronizer's output, so a short
 pulse resets both sides or neither (plan section 5.3). The bridge
@@ -100,22 +113,29 @@ testbench puts 2 ns pulses that only the `clk` synchronizer sees into
 writes in flight: none hangs the bus, where 47 of 100 did on release 1.3's
 bridge. `rst_n` must stay low for at least 2.0 ns (`doc/integration.rst`
 section 5), which the own reset pulse check (`make reset-pulse`) holds
-against the synchronizer's reset pins: they need 0.668 ns (run 021).
+against the synchronizer's reset pins: they need 0.663 ns (run 022b).
 
 `pclk` trunk: `pclk` enters on met3 at the north edge, its root buffer
 stands at the pin, and its nets to the leaf buffers are wired, held and
 released with the `clk` trunk: 502.4 um of met3 and 582.1 um of met4 at
-0.6 um, inside the trunk report's pass (run 021).
+0.6 um, inside the trunk report's pass (run 022b).
 
 Open:
 
-- Version 1.4 fails sign-off (section below), so the design is not signed
-  off.
-- The design exceeds the planned size (65,528 final cells against 37,000,
+- Version 1.4 is not signed off on this release (section below), so the
+  design is not signed off.
+- `make signoff` has not run end to end on this commit: run 022b built
+  the release with `make gds` and ran the hand-off, the `signoff` command
+  and the own checks by hand, in the order that `scripts/signoff_all.sh`
+  runs them.
+- The design exceeds the planned size (66,649 final cells against 37,000,
   `doc/plan.rst` section 10), which stays in the pending list.
-- Hold at ff is +0.017 ns. It passes sign-off but lies under the flow's
+- Hold at ff is +0.008 ns. It passes sign-off but lies under the flow's
   own repair margin of 0.05 ns, since the release's ECO round repaired
   only an SRAM input.
+- The SRAMs' data outputs carry up to 110 um2 of their own met3 or met4
+  side area, which the `signoff` command's antenna check does not see;
+  only `make antenna-gds` judges it.
 
 ## Version 1.4
 
@@ -137,53 +157,32 @@ the release (stage 14_clip), extracts and repairs new cells only
 The ECO's sign-off configuration is `signoff/katowice_cal_1_4.toml`, and
 `make signoff` builds and checks the ECO after the release.
 
-Version 1.4 is **not signed off**. In run 021, `make signoff` on 8262e90
-gave
-
-    SIGNOFF FAIL katowice_cal_1_4 (not signed off): 26 passed; failed: routing, drc, electrical, rebuilt, faults, record; open: goals; not applicable: levels
-
-Commit 686a87b fixes the failures that lay in the tree and not in the
-ECO's layout: `rebuilt` (the views in `views/v1_4` are renewed), `routing`
-and `drc` (16_clip_final fills the trunk's notches again, since the ECO
-releases the held trunk without them) and `faults` (the ECO's trunk
-report is written before its sign-off). The figures of version 1.4 in
-`runs/signoff.csv`, which `record` compares, are renewed from the sign-off
-below (`--record`).
-16_clip_final, the hand-off and the ECO's sign-off at 686a87b, on
-databases of 14_clip and 15_clip_eco equal byte for byte to run 021's,
-give (record section 3)
+Version 1.4 is **not signed off**. Its last sign-off ran on release
+1.3.1 as built before the cell LEF copy (run 021, ECO databases of
+8262e90 with the fixes of 686a87b) and gave
 
     SIGNOFF FAIL katowice_cal_1_4 (not signed off): 30 passed; failed: electrical; open: goals; not applicable: levels, record
 
-`make signoff` has not been run on 686a87b or later. Two items stay open:
+That release's antenna repair no longer stands (section "Targets and
+results"), so the ECO must be built again on run 022b's release, and its
+figures in `runs/signoff.csv` are still run 021's. Open:
 
-- `electrical`: 5 slew pins and 1 capacitance pin over at ss (3 slew pins
-  at tt), all on one net. A `clkbuf_1` that the first repair round put at
-  (1002.8, 1020.0) um drives 120.2 fF and 2.2 ns at ss through 640 um to
-  `clip_eco_171`, a gate of the read data near the bridge's held
-  registers. The second repair round ended with these pins over its own
-  estimate, and stage 15_clip_eco does not fail on them. Why the resizer
-  left this net is not found yet.
-- `goals:nets_rerouted`: 2,401 nets routed again against the goal of 700,
-  in the pending list (plan section 12.4). The router's ECO rips up
-  neighbouring release nets (review finding 51), and holding every other
-  net as special wiring during the route did not converge (finding 53).
-
-| Figure | Version 1.4 (686a87b, on run 021's ECO) | Release 1.3.1 (run 021) |
-|---|---|---|
-| Setup slack at ss, func | +0.004 ns | +0.013 ns |
-| Hold slack at ff | +0.018 ns | +0.017 ns |
-| Cells added / removed / resized / moved | 286 / 0 / 0 / 0 | |
-| Nets routed again | 2,401 (goal 700) | |
-| Slew / capacitance pins over at ss | 5 / 1 | 0 / 0 |
-| Power at the workload | 85.16 mW | 85.03 mW |
-| Standard cell area | 506,040 um2 | 502,770 um2 |
-
-Every other check of the `signoff` command passes on that database,
-`equiv`, `rtl`, `frozen`, timing, DRC, LVS, routing, antenna and IR among
-them. The own floorplan, clock, trunk, trunk length, scan shift and reset X
-checks passed on run 021's ECO database (`clk` 2.901 to 3.298 ns at ss,
-skew 0.396 ns).
+- `electrical`: the cause is found (review finding 60). The repair of
+  stage 15_clip_eco timed the extracted nets, but a net that the resizer
+  made had no parasitics (EST-0027) and counted as pin load alone, so a
+  `clkbuf_1` it added was left driving a long wire to the read mux beside
+  the bridge (run 021: 120.2 fF and 2.2 ns at ss; run 022a: 150 fF and
+  2.7 ns after round 1). Commit 2e24f49 repairs the free nets a second
+  time on placement estimates. Round 2 run with it on run 022a's round 1
+  left 2 slew pins over (1.12 ns at `u_chan_i.u_regs.clip_count[2]/D`)
+  and no capacitance pin, from 21 and 2 (record section 3). The ECO on
+  run 022b's release with both rounds has not been signed off.
+- `goals:nets_rerouted`: 2,401 nets routed again in run 021 against the
+  goal of 700, in the pending list (plan section 12.4). The router's ECO
+  rips up neighbouring release nets (review finding 51), and holding
+  every other net as special wiring during the route did not converge
+  (finding 53).
+- The drawn layout's antenna check has not run on a version 1.4 GDS.
 
 ## Tools
 
@@ -203,6 +202,8 @@ sky130 SRAM macros under `$PDK_ROOT`.
 | `make synth`, `floorplan`, `taps`, `pdn`, `scan`, `gplace`, `dplace`, `stitch`, `cts`, `trunk`, `grt`, `route`, `eco`, `final`, `gds` | one stage with what it needs |
 | `make scan-shift`, `reset-xcheck`, `reset-pulse`, `clock-report`, `trunk-report` | the own checks on a database |
 | `make cell-census` | the final cells by function, with count and area |
+| `make antenna-gds` | antenna ratios of the final GDS, cells and SRAMs drawn, layer by layer in process order, the pins named from the final database (about 50 minutes; `ANTENNA_GDS`, `ANTENNA_DB`, `ANTENNA_JOBS`) |
+| `make antenna-cases` | that check on three generated layouts of known result |
 | `make handoff` | the views for the top level (GDS, abstract, timing models, netlists, parasitics, constraints, grade set-up), each read back |
 | `make handoff-views` | `make handoff`, then the abstract and timing models copied to `views/` for committing |
 | `make check-floorplan` | the floorplan, pin, macro and scan targets on a placed database |
