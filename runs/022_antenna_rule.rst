@@ -6,9 +6,11 @@
 Run 022: antenna ratios in the drawn layout; ECO repair
 ==========================================================
 
-Run 022 rebuilds release 1.3.1 and version 1.4 twice on 15 cores at the
+Run 022 builds release 1.3.1 and version 1.4 twice on 15 cores at the
 Makefile's thread counts (FLOW_THREADS = 4, ROUTE_THREADS = 8), with
-``build/`` linked to an empty folder:
+``build/`` linked to a folder that was empty at the start of 022a. In
+022b every stage from synthesis ran again, since the shared settings had
+changed:
 
 - 022a: release 1.3.1 from commit 03c9d28, ``make gds`` from an empty
   build folder, and the new own check ``make antenna-gds`` on its GDS;

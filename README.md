@@ -21,11 +21,11 @@ north edge and the ADC inputs on the west.
 
 ## Targets and results
 
-Run 022 (record in `runs/022_antenna_rule.rst`) rebuilt release 1.3.1
-from an empty build folder at commit 2e24f49, with the flow and sign-off
-reading a copy of the cell LEF in which the diode cell's pin has no gate
-area (`doc/plan.rst` section 7.4). The `signoff` command (`--record`) and
-every own check pass on it:
+Run 022 (record in `runs/022_antenna_rule.rst`) rebuilt every stage of
+release 1.3.1, from synthesis on, with the flow files of commit 2e24f49,
+in which the flow and sign-off read a copy of the cell LEF where the
+diode cell's pin has no gate area (`doc/plan.rst` section 7.4). The
+`signoff` command (`--record`) and every own check pass on it:
 
     SIGNOFF PASS katowice_cal: 31 passed; not applicable: frozen, levels, record
 
