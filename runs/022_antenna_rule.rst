@@ -98,6 +98,14 @@ Sign-off of the final database (``signoff run signoff/katowice_cal.toml
    PASS  drc          3 of 3 items passed, 1825 s
    SIGNOFF PASS katowice_cal: 31 passed; not applicable: frozen, levels, record
 
+``signoff run signoff/katowice_cal.toml --release`` on the same build,
+with its own output folder, compared the recorded figures (``record`` 18
+of 18) and the locked limits:
+
+.. code-block:: text
+
+   SIGNOFF PASS katowice_cal: 32 passed; not applicable: frozen, levels
+
 The routing check's new ``platform`` item found every layer, via and cell
 of the database in the LEF copies that the configuration names. The own
 checks on the final database:

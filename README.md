@@ -29,6 +29,11 @@ diode cell's pin has no gate area (`doc/plan.rst` section 7.4). The
 
     SIGNOFF PASS katowice_cal: 31 passed; not applicable: frozen, levels, record
 
+and `signoff run signoff/katowice_cal.toml --release` on the same build,
+with the recorded figures compared, gave
+
+    SIGNOFF PASS katowice_cal: 32 passed; not applicable: frozen, levels
+
 The own checks: floorplan, clock and trunk reports of both clocks, cell
 census, scan shift (10 of 10 chains), reset X (28 of 28), reset pulse,
 and the antenna ratios of the drawn layout (`make antenna-gds`, every cell
