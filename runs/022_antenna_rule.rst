@@ -168,14 +168,65 @@ ss) and no capacitance pin. That pin was among round 1's 21, and neither
 pass of round 2 repaired it; why is not found. In the full stage, round 1
 also runs the placement pass.
 
-The ECO on run 022b's release (``make eco-build`` at 2e24f49) was still
-running when this record was written; its figures are not given here.
+The ECO on run 022b's release (``make eco-build`` at 2e24f49, both
+rounds with the second pass): round 1's extraction of its own result held
+19 slew pins over at ss (worst 1.17 ns) and no capacitance pin, where
+022a's round 1 without the pass held 21 and 2 (worst 2.7 ns). After round
+2, 16_clip_final timed 6 slew pins over and one setup endpoint at
+-0.002 ns. Then ``make eco-handoff-views``, the ECO's trunk report and
+``signoff run signoff/katowice_cal_1_4.toml --record``:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 245 s
+           fail slew/func/ss_100C_1v60: 6 pins over; worst
+           u_chan_i.u_regs.clip_count[0]/D 1.173 ns (at most 1), clip_eco_117/Y 1.173 ns
+           fail slew/shift/ss_100C_1v60: 6 pins over; (the same pins)
+   FAIL  slack        47 of 48 items passed, 247 s
+           fail setup/func/ss_100C_1v60: -0.001689 ns (at least 0),
+           u_chan_q.u_update.current[0]/Q to u_chan_q.u_update.offset_next[0]/D;
+           1 of 12974 endpoints miss
+   PASS  frozen       4 of 4 items passed, 394 s
+   PASS  drc          3 of 3 items passed, 1433 s
+   OPEN  goals        8 of 9 items passed, 0 s
+           fail nets_rerouted: 2061 (at most 700)
+   SIGNOFF FAIL katowice_cal_1_4 (not signed off): 29 passed; failed: slack,
+   electrical; open: goals; not applicable: levels, record
+
+``clip_eco_117`` is a ``nor3_4``, the largest ``nor3``, and its net to
+``clip_count[0]`` holds 57 fF at ss; the repair on the extraction left it,
+and the placement pass estimated it under the limit. The setup miss is on
+a path of the release (+0.034 ns there) whose cells the ECO may not
+resize; its cause is not traced. Both items and the new figure of
+``nets_rerouted`` are in the pending list as misses.
+
+Own checks on the ECO's final database:
+
+==================  ===========  ================================================
+Check               Result       Figure
+==================  ===========  ================================================
+antenna, drawn      PASS         0 nets over; worst met4 at 0.977 of its limit,
+                                 met3 0.915, met2 0.876 (four processes, 25 min)
+floorplan check     PASS         FLOORPLAN PASS
+clock report        PASS         ``clk`` 2.903 to 3.297 ns at ss, skew 0.394 ns;
+                                 ``pclk`` 1.049 to 1.103 ns, skew 0.054 ns
+trunk report        PASS         TRUNK PASS
+trunk lengths       PASS         TRUNK LENGTHS EQUAL
+scan shift          PASS         10 passed, 0 failed
+reset X check       PASS         28 passed, 0 failed
+==================  ===========  ================================================
+
+Main figures: setup -0.0017 ns at ss, hold +0.008 ns at ff, 66,969 cells
+(320 more than the release), 508,861 um2 of standard cells, 85.17 mW,
+2,061 nets routed again.
 
 4 Not met or not run
 ====================
 
-- Version 1.4 is not signed off on run 022b's release, and its drawn
-  layout's antenna ratios are unmeasured.
+- Version 1.4 is not signed off: ``electrical`` (6 slew pins, worst
+  1.173 ns) and ``slack`` (-0.0017 ns at ss) fail, and
+  ``goals:nets_rerouted`` (2,061 against 700) stays open; all three are
+  in the pending list.
 - ``make signoff`` did not run end to end: the release was built with
   ``make gds`` and then checked step by step as ``scripts/signoff_all.sh``
   does.

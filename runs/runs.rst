@@ -282,7 +282,7 @@ report of the run. A dash marks a figure that the run did not record.
      - 021_make_signoff.rst
    * - 022
      - 03c9d28 (022a: release 1.3.1 rebuilt, antenna check of its GDS, ECO to 15_clip_eco round 1); 2e24f49 (022b: release with the cell LEF copy, the ECO's second repair)
-     - 022a: make antenna-gds FAIL (16 nets); 022b: release SIGNOFF PASS (--record), make antenna-gds PASS; version 1.4 not signed off; not signed off
+     - 022a: make antenna-gds FAIL (16 nets); 022b: release SIGNOFF PASS (--record and --release), make antenna-gds PASS; version 1.4 SIGNOFF FAIL (slack -0.0017 ns, electrical 6 slew pins; goals open), make antenna-gds PASS; not signed off
      - +0.034
      - 0
      - +0.008

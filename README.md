@@ -44,8 +44,9 @@ command's antenna check had passed, since the kit's LEF gave the diode a
 gate area (review finding 59).
 
 The design is **not signed off**: version 1.4, which `make signoff` also
-builds and checks, has not been signed off on this release (section
-"Version 1.4"), and `make signoff` has not run end to end on this commit.
+builds and checks, fails `slack` (-0.0017 ns at ss) and `electrical` (6
+slew pins, worst 1.173 ns) on this release (section "Version 1.4"), and
+`make signoff` has not run end to end on this commit.
 
 Timing into and out of the SRAMs is an estimate, because their Liberty
 views are typical only and their address and mask tables end at 0.04 ns
@@ -162,32 +163,52 @@ the release (stage 14_clip), extracts and repairs new cells only
 The ECO's sign-off configuration is `signoff/katowice_cal_1_4.toml`, and
 `make signoff` builds and checks the ECO after the release.
 
-Version 1.4 is **not signed off**. Its last sign-off ran on release
-1.3.1 as built before the cell LEF copy (run 021, ECO databases of
-8262e90 with the fixes of 686a87b) and gave
+Version 1.4 is **not signed off**. Run 022b built the ECO on that run's
+release (`make eco-build` at 2e24f49), wrote its hand-off views
+(`views/v1_4`) and ran its sign-off with `--record`:
 
-    SIGNOFF FAIL katowice_cal_1_4 (not signed off): 30 passed; failed: electrical; open: goals; not applicable: levels, record
+    SIGNOFF FAIL katowice_cal_1_4 (not signed off): 29 passed; failed: slack, electrical; open: goals; not applicable: levels, record
 
-That release's antenna repair no longer stands (section "Targets and
-results"), so the ECO must be built again on run 022b's release, and its
-figures in `runs/signoff.csv` are still run 021's. Open:
+Every other check passes, `equiv`, `rtl`, `frozen`, DRC, LVS, routing,
+antenna and IR among them. The failed items were then put in the pending
+list with their figures, as misses, so that the next sign-off reports
+them as open: `signoff run signoff/katowice_cal_1_4.toml --only
+electrical,slack,goals` on the same build with the rows in place reported
+"open: slack, electrical" (its `goals` failed there only because a
+partial run measures none of the figures that the goals read). Open:
 
-- `electrical`: the cause is found (review finding 60). The repair of
-  stage 15_clip_eco timed the extracted nets, but a net that the resizer
-  made had no parasitics (EST-0027) and counted as pin load alone, so a
-  `clkbuf_1` it added was left driving a long wire to the read mux beside
-  the bridge (run 021: 120.2 fF and 2.2 ns at ss; run 022a: 150 fF and
-  2.7 ns after round 1). Commit 2e24f49 repairs the free nets a second
-  time on placement estimates. Round 2 run with it on run 022a's round 1
-  left 2 slew pins over (1.12 ns at `u_chan_i.u_regs.clip_count[2]/D`)
-  and no capacitance pin, from 21 and 2 (record section 3). The ECO on
-  run 022b's release with both rounds has not been signed off.
-- `goals:nets_rerouted`: 2,401 nets routed again in run 021 against the
-  goal of 700, in the pending list (plan section 12.4). The router's ECO
-  rips up neighbouring release nets (review finding 51), and holding
-  every other net as special wiring during the route did not converge
-  (finding 53).
-- The drawn layout's antenna check has not run on a version 1.4 GDS.
+- `electrical`: 6 slew pins over at ss in both modes, worst
+  `u_chan_i.u_regs.clip_count[0]/D` at 1.173 ns (limit 1.0), driven by
+  `clip_eco_117`, a `nor3_4`; no capacitance pin. The long wires that
+  run 021 left (2.2 ns) are gone: stage 15_clip_eco repairs the free nets
+  a second time on placement estimates (review finding 60), since a net
+  that the resizer makes on the extraction has no parasitics there. The
+  six pins left lie on nets that new gates drive; the repair on the
+  extraction leaves them, and the placement estimates put them under the
+  limit. Why the first pass leaves them is not found.
+- `slack`: setup at ss, func, -0.0017 ns on one endpoint,
+  `u_chan_q.u_update.current[0]/Q` to `u_chan_q.u_update.offset_next[0]/D`,
+  a path of the release (+0.034 ns in the release) whose cells the ECO
+  may not resize; the cause of the loss is not traced.
+- `goals:nets_rerouted`: 2,061 nets routed again against the goal of
+  700 (plan section 12.4). The router's ECO rips up neighbouring release
+  nets (review finding 51), and holding every other net as special wiring
+  during the route did not converge (finding 53).
+
+The drawn layout's antenna check passes on the ECO's GDS (`make
+antenna-gds`: ANTENNA GDS PASS, worst met4 at 0.977 of its limit), and so
+do the own floorplan, clock, trunk, trunk length, scan shift and reset X
+checks (record section 3).
+
+| Figure | Version 1.4 (run 022b) | Release 1.3.1 (run 022b) |
+|---|---|---|
+| Setup slack at ss, func | -0.0017 ns | +0.034 ns |
+| Hold slack at ff | +0.008 ns | +0.008 ns |
+| Cells, final | 66,969 | 66,649 |
+| Nets routed again | 2,061 (goal 700) | |
+| Slew / capacitance pins over at ss | 6 / 0 | 0 / 0 |
+| Power at the workload | 85.17 mW | 85.04 mW |
+| Standard cell area | 508,861 um2 | 505,700 um2 |
 
 ## Tools
 
