@@ -64,7 +64,8 @@ gate), and the flow platform's own LEF of the cell has no gate area
 either. A diode therefore lowered its net's ratio in the checker's eyes
 by more than it raised the limit, and repair stopped short.
 
-The SRAMs' pins were measured from their GDS as well: an input pin
+The SRAMs' pins were measured once from their own GDS, by a KLayout
+extraction run by hand and not kept as a script: an input pin
 drives 0.6 um2 of gate (the flow's copy states 0.06), and a data output
 carries up to 110 um2 of its own met3 or met4 side area and 0.55 um2 of
 diffusion, which check_antennas does not see. No net of the 16 reaches
