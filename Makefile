@@ -416,11 +416,13 @@ $(ECO_STAMPS)/14_clip: eco/14_clip.tcl eco/clip_fill.tcl eco/clip_antenna.tcl fl
 $(ECO_BUILD)/14_clip.odb: $(ECO_STAMPS)/14_clip
 	$(call flow_run,14_clip,$(OPENROAD_PNR) eco/14_clip.tcl)
 
-$(ECO_STAMPS)/15_clip_eco: eco/15_clip_eco.tcl eco/clip_fill.tcl eco/clip_antenna.tcl flow/antenna_pins.tcl $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(ECO_BUILD)/14_clip.odb $(ECO_START) FORCE
+$(ECO_STAMPS)/15_clip_eco: eco/15_clip_eco.tcl eco/clip_misses.tcl eco/clip_fill.tcl eco/clip_antenna.tcl flow/antenna_pins.tcl $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(ECO_BUILD)/14_clip.odb $(ECO_START) FORCE
 	$(flow_stamp)
 $(ECO_BUILD)/15_clip_eco.odb: $(ECO_STAMPS)/15_clip_eco
 	$(call flow_run,15_clip_eco,env CLIP_ROUND=1 $(OPENROAD_PNR) eco/15_clip_eco.tcl)
 	$(call flow_run,15_clip_eco_2,env CLIP_ROUND=2 $(OPENROAD_PNR) eco/15_clip_eco.tcl)
+	$(call flow_run,15_clip_eco_3,env CLIP_ROUND=3 $(OPENROAD_PNR) eco/15_clip_eco.tcl)
+	$(call flow_run,15_clip_eco_4,env CLIP_ROUND=4 $(OPENROAD_PNR) eco/15_clip_eco.tcl)
 
 $(ECO_STAMPS)/16_clip_final: eco/16_clip_final.tcl eco/region_picture.py $(FLOW_TRUNK) $(FLOW_CLOCK) $(FLOW_COMMON) $(ECO_BUILD)/15_clip_eco.odb $(ECO_START) FORCE
 	$(flow_stamp)

@@ -638,9 +638,11 @@ tools' messages, the extracted timing and the placement.
 5 Review of the antenna rule and the ECO's repair
 ==================================================
 
-These were found on release 1.3.1 and version 1.4 as built from commit
-03c9d28, from the drawn layout's antenna ratios, the antenna checker's
-verbose report and the ECO's repair log.
+Findings 59 and 60 were found on release 1.3.1 and version 1.4 as built
+from commit 03c9d28, from the drawn layout's antenna ratios, the antenna
+checker's verbose report and the ECO's repair log; 61 and 62 on version
+1.4 as built in run 022b (commit 2e24f49), from its sign-off reports, the
+repair log and the flow's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -673,3 +675,27 @@ verbose report and the ECO's repair log.
      - After the repair on the extraction, a second repair of the free
        nets runs on placement estimates (plan section 12.3)
      - sign-off ``electrical`` of version 1.4
+   * - 61
+     - The ECO's repair buffers a net by its own wire estimate, so a net
+       that the estimate puts under the slew limit and the extraction
+       over it keeps its driver alone, only resized
+     - ``clip_eco_117`` (``nor3_4``) drives 153 um to
+       ``u_chan_i.u_regs.clip_count[0]/D``: 71 fF and 1.173 ns at ss on
+       the extraction after round 2, where repair_design found 6 slew
+       pins, resized 3 gates and inserted no buffer (run 022b)
+     - A net that the extraction still puts over a limit after the
+       repair gets a ``buf_4`` beside its driver, a release net only if
+       every load has 0.5 ns of setup slack (plan section 12.3)
+     - sign-off ``electrical`` of version 1.4
+   * - 62
+     - The ECO's routes add wire beside release nets that they do not
+       route again, and a path of release cells, which the resizer may
+       not change, can lose its slack
+     - ``u_chan_q.u_update.current[0]`` to ``offset_next[0]`` at ss:
+       +0.034 ns in the release, -0.0017 ns in version 1.4; ``net8060``
+       and ``net7949`` on it took 1.5 and 0.9 fF more and neither was
+       routed again (run 022b)
+     - On a release path that misses setup after the repair, the other
+       loads of one release net move behind a new ``buf_4`` (plan
+       section 12.3)
+     - sign-off ``slack`` of version 1.4

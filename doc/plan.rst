@@ -992,9 +992,11 @@ and the router adds the branches. Pins left over the antenna ratio get a
 diode of their own beside their cell, and their nets are routed again,
 for up to five rounds.
 
-Stage ``15_clip_eco`` runs twice: round 1 on the extraction of
-``14_clip``, round 2 on its own result's extraction, since round 1 sizes
-its buffers for nets whose parasitics are estimated. Each round first
+Stage ``15_clip_eco`` runs four times: round 1 on the extraction of
+``14_clip``, rounds 2 to 4 each on the previous round's result, since a
+round sizes its buffers for nets whose parasitics are estimated and its
+route changes wires; a round that finds no miss on its extraction
+changes nothing. Each round first
 gives a release net whose new loads (cells and diodes) still lie over
 100 um from its driver a new ``buf_4`` beside the driver for those loads. The
 resizer then sees only the nets that new cells drive: every other net is
@@ -1003,7 +1005,20 @@ since it cannot buffer in front of a kept load. It repairs slew and
 capacitance without margin, then setup and hold, on the extraction; a
 net that this repair makes has no parasitics there and counts as pin
 load alone, so slew and capacitance are repaired once more on placement
-estimates, which the resizer renews for each net that it changes. Release cells are
+estimates, which the resizer renews for each net that it changes.
+Between the two passes, two misses that the resizer leaves on the
+extraction are mended by script (``eco/clip_misses.tcl``). A net still
+over the slew or capacitance limit gets a ``buf_4`` beside its driver for
+all its loads, since the resizer buffers a net by its own wire estimate,
+which can lie under the limit where the extraction lies over it, and
+may not touch a net that a release cell drives, which a new load can put
+over a limit; a release net is treated so only if every load has 0.5 ns
+of setup slack, since the buffer delays them all. A path that still misses setup loses
+the other loads of one release net on it: of the release nets along the
+path whose other loads all have 0.5 ns of setup slack or more, the one
+of the most load keeps only the path's load, and the others move behind
+a new ``buf_4`` beside the driver. No cell of the release changes by
+that; the release net loses pins and is routed again. Release cells are
 locked through legalization, and the stage fails if one of them moved or
 changed its master. Stage ``16_clip_final`` writes the final database,
 netlists and GDS.

@@ -7,6 +7,7 @@ source $flow_dir/reset_tree.tcl
 source $flow_dir/trunk_wire.tcl
 source [file join [file dirname [info script]] clip_fill.tcl]
 source [file join [file dirname [info script]] clip_antenna.tcl]
+source [file join [file dirname [info script]] clip_misses.tcl]
 set_thread_count $stage_threads
 set started [clock seconds]
 
@@ -119,9 +120,10 @@ proc figures_text {figures} {
 # ---------------------------------------------------------------------------
 # Rounds and new cells
 # ---------------------------------------------------------------------------
-# The stage runs twice. Round 1 repairs 14_clip on its extraction, and
-# sizes the nets that it makes on placement estimates; round 2 repairs
-# round 1's result on its own extraction. In run 018 a single round left
+# The stage runs four times. Round 1 repairs 14_clip on its extraction,
+# and sizes the nets that it makes on placement estimates; rounds 2 to 4
+# repair the previous round's result on its own extraction, and a round
+# that finds no miss there changes nothing. In run 018 a single round left
 # 49 slew and 5 capacitance pins over their limits at ss, on repair
 # buffers sized for estimated nets (a buffer on a scan net took 190 fF).
 set round [expr {[info exists ::env(CLIP_ROUND)] ? $::env(CLIP_ROUND) : 1}]
@@ -154,6 +156,8 @@ step_log "round $round, extracted $source: [figures_text $before]"
 set after $before
 set repaired 0
 set isolated {}
+set slew_buffers {}
+set path_splits {}
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -278,6 +282,15 @@ if {[timing_misses $before]} {
     repair_timing -hold -hold_margin $hold_margin_ns
     step_log "after repair on the extraction: [figures_text [timing_figures]]"
 
+    # What the repair leaves on the extraction: nets over a limit get a
+    # buffer beside their driver, and release paths that miss setup lose
+    # the load of other paths at one net (clip_misses.tcl). Both stay
+    # timed on the extraction of the nets as they were until the next
+    # round extracts them again.
+    set slew_buffers [buffer_limit_misses $free_nets clip_slew_$round 0.5]
+    set path_splits [split_release_paths clip_setup_$round 10 0.5]
+    step_log "[llength $slew_buffers] nets over a limit given a buffer beside the driver, [llength $path_splits] release paths split"
+
     # The repair above times the extracted nets, but a net that it makes
     # has no parasitics (EST-0027) and counts as pin load alone, so a
     # buffer it adds can be left driving a long wire: a clkbuf_1 for 675 um
@@ -337,6 +350,9 @@ if {[timing_misses $before]} {
     # Repair is over, and the antenna diodes connect to kept nets too.
     foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
     foreach net [$block getNets] { $net setDoNotTouch 0 }
+    # global_connect skips cells marked do not touch (ODB-0383), such as a
+    # buffer that took a release net's loads; they are connected now.
+    global_connect
     lassign [clip_antenna_rounds 15_clip_eco] antennas antenna_rounds antenna_diodes
     if {$antennas} { error "clip: $antennas antenna nets after the repair's route and $antenna_rounds antenna rounds" }
     trunk_wire::release
@@ -374,6 +390,13 @@ puts $channel "[expr {$round == 1 ? "" : "\n"}]Round $round: extraction of $sour
 puts $channel [format "  %-34s %12d" "nets routed again by repair" $repaired]
 puts $channel [format "  %-34s %12d" "release nets split by a buffer" [llength $isolated]]
 foreach entry $isolated { puts $channel [format "    %-48s %3d new loads, %8.1f um" {*}$entry] }
+puts $channel [format "  %-34s %12d" "nets over a limit buffered" [llength $slew_buffers]]
+foreach entry $slew_buffers { puts $channel [format "    %-48s %s net, driver %s, %d loads behind %s" {*}$entry] }
+puts $channel [format "  %-34s %12d" "release paths split after repair" [llength $path_splits]]
+foreach entry $path_splits {
+    lassign $entry endpoint slack net driver loads cap buffer
+    puts $channel [format "    %-48s %8.4f ns: %s (%s, %.1f fF), %d loads behind %s" $endpoint $slack $net $driver $cap $loads $buffer]
+}
 reset_tree::write_figures $channel "Slack on $source's extraction (ns)" [dict remove $before violations]
 puts $channel [format "  slew pins over %d, capacitance pins over %d" {*}[dict get $before violations]]
 reset_tree::write_figures $channel "Slack after repair, on placement estimates (ns)" [dict remove $after violations]
