@@ -292,3 +292,15 @@ report of the run. A dash marks a figure that the run did not record.
      - 505,700
      - 48.32%
      - 022_antenna_rule.rst
+   * - 023
+     - 6520c6f (version 1.4's ECO again on run 022b's release: the repair's leftover slew and setup misses mended, four rounds)
+     - version 1.4 SIGNOFF OPEN (goals: nets_rerouted 2,112 against 700); release not run again; not signed off
+     - +0.128
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 66,983
+     - 508,961
+     - 48.41%
+     - 023_eco_misses.rst

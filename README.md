@@ -44,9 +44,10 @@ command's antenna check had passed, since the kit's LEF gave the diode a
 gate area (review finding 59).
 
 The design is **not signed off**: version 1.4, which `make signoff` also
-builds and checks, fails `slack` (-0.0017 ns at ss) and `electrical` (6
-slew pins, worst 1.173 ns) on this release (section "Version 1.4"), and
-`make signoff` has not run end to end on this commit.
+builds and checks, passes every check of its sign-off but `goals`, whose
+`nets_rerouted` figure (2,112 against 700) is a listed miss, so its
+sign-off ends SIGNOFF OPEN (run 023b, section "Version 1.4"); and `make
+signoff` has not run end to end on this commit.
 
 Timing into and out of the SRAMs is an estimate, because their Liberty
 views are typical only and their address and mask tables end at 0.04 ns
@@ -128,12 +129,13 @@ released with the `clk` trunk: 502.4 um of met3 and 582.1 um of met4 at
 
 Open:
 
-- Version 1.4 is not signed off on this release (section below), so the
-  design is not signed off.
+- Version 1.4 is not signed off (section below): its goal of at most 700
+  nets routed again is missed (2,112), so the design is not signed off.
 - `make signoff` has not run end to end on this commit: run 022b built
-  the release with `make gds` and ran the hand-off, the `signoff` command
-  and the own checks by hand, in the order that `scripts/signoff_all.sh`
-  runs them.
+  the release with `make gds` and run 023b the version 1.4 ECO with `make
+  eco-build` on 022b's build folder, and each ran the hand-off, the
+  `signoff` command and the own checks by hand, in the order that
+  `scripts/signoff_all.sh` runs them.
 - The design exceeds the planned size (66,649 final cells against 37,000,
   `doc/plan.rst` section 10), which stays in the pending list.
 - Hold at ff is +0.008 ns. It passes sign-off but lies under the flow's
@@ -163,52 +165,44 @@ the release (stage 14_clip), extracts and repairs new cells only
 The ECO's sign-off configuration is `signoff/katowice_cal_1_4.toml`, and
 `make signoff` builds and checks the ECO after the release.
 
-Version 1.4 is **not signed off**. Run 022b built the ECO on that run's
-release (`make eco-build` at 2e24f49), wrote its hand-off views
-(`views/v1_4`) and ran its sign-off with `--record`:
+Version 1.4 is **not signed off**. Run 023b (record in
+`runs/023_eco_misses.rst`) built the ECO again on run 022b's release
+(`make eco-build` at 6520c6f, stage 15_clip_eco and what follows it),
+wrote its hand-off views (`views/v1_4`) and ran its sign-off with
+`--record`:
 
-    SIGNOFF FAIL katowice_cal_1_4 (not signed off): 29 passed; failed: slack, electrical; open: goals; not applicable: levels, record
+    SIGNOFF OPEN katowice_cal_1_4 (not signed off): 31 passed; open: goals; not applicable: levels, record
 
-Every other check passes, `equiv`, `rtl`, `frozen`, DRC, LVS, routing,
-antenna and IR among them. The failed items were then put in the pending
-list with their figures, as misses, so that the next sign-off reports
-them as open: `signoff run signoff/katowice_cal_1_4.toml --only
-electrical,slack,goals` on the same build with the rows in place reported
-"open: slack, electrical" (its `goals` failed there only because a
-partial run measures none of the figures that the goals read). Open:
+Every other check passes, `electrical`, `slack`, `equiv`, `rtl`,
+`frozen`, DRC, LVS, routing, antenna and IR among them. The two misses of
+run 022b are mended: stage 15_clip_eco buffers each net that its
+extraction still puts over a limit after the resizer's repair, and on a
+release path that still misses setup moves the other loads of one
+release net behind a new buffer (`eco/clip_misses.tcl`, `doc/plan.rst`
+section 12.3, review findings 61 and 62); it now runs up to four
+rounds, the last of which found nothing to mend. Open:
 
-- `electrical`: 6 slew pins over at ss in both modes, worst
-  `u_chan_i.u_regs.clip_count[0]/D` at 1.173 ns (limit 1.0), driven by
-  `clip_eco_117`, a `nor3_4`; no capacitance pin. The long wires that
-  run 021 left (2.2 ns) are gone: stage 15_clip_eco repairs the free nets
-  a second time on placement estimates (review finding 60), since a net
-  that the resizer makes on the extraction has no parasitics there. The
-  six pins left lie on nets that new gates drive; the repair on the
-  extraction leaves them, and the placement estimates put them under the
-  limit. Why the first pass leaves them is not found.
-- `slack`: setup at ss, func, -0.0017 ns on one endpoint,
-  `u_chan_q.u_update.current[0]/Q` to `u_chan_q.u_update.offset_next[0]/D`,
-  a path of the release (+0.034 ns in the release) whose cells the ECO
-  may not resize; the cause of the loss is not traced.
-- `goals:nets_rerouted`: 2,061 nets routed again against the goal of
-  700 (plan section 12.4). The router's ECO rips up neighbouring release
-  nets (review finding 51), and holding every other net as special wiring
-  during the route did not converge (finding 53).
+- `goals:nets_rerouted`: 2,112 nets routed again against the goal of
+  700 (plan section 12.4), listed in the pending list. By a comparison
+  of the databases of run 022b, the first detailed route of 14_clip
+  changes 1,023 release nets whose pins stay as they were, half of them
+  within 4.9 um of a new cell, and the antenna rounds and repair routes
+  about 650 more (record section 4). Holding every other net as special
+  wiring during the route did not converge (review finding 53).
 
-The drawn layout's antenna check passes on the ECO's GDS (`make
-antenna-gds`: ANTENNA GDS PASS, worst met4 at 0.977 of its limit), and so
-do the own floorplan, clock, trunk, trunk length, scan shift and reset X
-checks (record section 3).
+The drawn layout's antenna check on the ECO's GDS (`make antenna-gds`):
+ANTENNA GDS PASS, the worst net at 0.977 of its limit (met4). The own floorplan, clock, trunk, trunk length, scan shift
+(10 of 10) and reset X (28 of 28) checks pass (record section 3).
 
-| Figure | Version 1.4 (run 022b) | Release 1.3.1 (run 022b) |
+| Figure | Version 1.4 (run 023b) | Release 1.3.1 (run 022b) |
 |---|---|---|
-| Setup slack at ss, func | -0.0017 ns | +0.034 ns |
-| Hold slack at ff | +0.008 ns | +0.008 ns |
-| Cells, final | 66,969 | 66,649 |
-| Nets routed again | 2,061 (goal 700) | |
-| Slew / capacitance pins over at ss | 6 / 0 | 0 / 0 |
+| Setup slack at ss, func | +0.128 ns | +0.034 ns |
+| Hold slack at ff | +0.009 ns | +0.008 ns |
+| Cells, final | 66,983 | 66,649 |
+| Nets routed again | 2,112 (goal 700) | |
+| Slew / capacitance pins over at ss | 0 / 0 | 0 / 0 |
 | Power at the workload | 85.17 mW | 85.04 mW |
-| Standard cell area | 508,861 um2 | 505,700 um2 |
+| Standard cell area | 508,961 um2 | 505,700 um2 |
 
 ## Tools
 
